@@ -55,3 +55,9 @@ min = 16
 [[goal]]
 figure = "bench_latency_cycles"
 max = 32
+
+# Outline at RTL freeze: sixteen tiles of the frozen outline in two rows, the
+# spine between them and channels under 10 um; about 0.6% of room.
+[[goal]]
+figure = "die_area_um2"
+max = 124500
