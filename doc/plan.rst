@@ -304,7 +304,33 @@ Every tile port faces a spine register one short route away. The tile's inputs a
 Power
 -----
 
-The tile grid has M1 and M2 rails, M5 and M6 straps, and its supply pins on M6. The top grid has rails and straps in the spine and a mesh on M8 and M9 over the whole die, which reaches the tiles' M6 pins through stacked vias. The static drop budget of 3% of the supply for each rail is split: 0.8% in the tile and 2.2% in the top, because the drops add. One via-stack plan serves both levels. The top lands a stack on every tile M6 supply pin at most about 11 um apart, the tile's IR analysis takes its feed points at exactly those stack positions, and the top's analysis measures its drop to the same points, so the drop along the tile's straps is counted in the tile's figure. The top's IR analysis uses 2 mW for each SRAM and, for each tile, the power of that tile's own sign-off run on the workload of the top testbench. A top IR run in which a tile carries no load is not valid. The top is fed from a bump plan: a 16 um pad on every second M9 strap of each rail, in rows as far apart as those straps (43.2 um), with the VSS rows half a pitch off the VDD rows.
+The tile grid has M1 and M2 rails, M5 and M6 straps, and its supply pins on M6. The top grid has rails and straps in the spine and a mesh on M8 and M9 over the whole die, which reaches the tiles' M6 pins through stacked vias. The static drop budget of 3% of the supply for each rail is split: 0.8% in the tile and 2.2% in the top, because the drops add. One via-stack plan serves both levels. The top lands a stack on every tile M6 supply pin at most about 11 um apart, the tile's IR analysis takes its feed points at exactly those stack positions, and the top's analysis measures its drop to the same points, so the drop along the tile's straps is counted in the tile's figure. The top's IR analysis takes, for each SRAM, the power of its typical view on the workload with the 2 mW that the requirements give for it added (8.2 mW in all), and, for each tile, the power of that tile's own sign-off run on the workload of the top testbench. A top IR run in which a tile carries no load is not valid. The top is fed from a bump plan: each rail has a 16 um pad every 43.2 um in both directions, and the VSS pads stand 10.8 um west of and 21.6 um above the VDD pads. Each pad feeds the M9 straps of its own rail that lie wholly under it.
+
+.. list-table:: Top supply mesh
+   :header-rows: 1
+
+   * - layer
+     - where
+     - width
+     - pitch of each rail
+   * - M5, M6
+     - spine
+     - 0.12 um, 0.288 um
+     - 5.4 um
+   * - M7
+     - spine; over each tile on the tile's via-stack columns
+     - 0.544 um
+     - 10.368 um; the tile's stack pitch
+   * - M8, M9
+     - whole die
+     - 1.6 um
+     - 5.4 um, with 1.1 um between the rails
+   * - M5, M7
+     - over each SRAM
+     - 0.12 um, 0.544 um
+     - 1.2 um, 3.088 um
+
+The SRAMs draw the most current per area in the spine and hang from M4 rails. Each has its own M5 straps across those rails and M7 straps over its body, so that a via stack runs from M8 through M7 and M6 down to the M5 straps over every SRAM. M8 and M9 carry no signals at the top, so their straps are as dense as the kit's width and wide-metal spacing rules allow (at most 2 um wide, at least 1 um apart).
 
 Verification
 ------------

@@ -91,17 +91,23 @@ $(TOP_PDN_ODB) $(TILE_FEED_POINTS) &: $(TOP_DIR)/stamps/pdn
 
 pdn-top: $(TOP_PDN_ODB)
 
-# bump plan: the top's IR feed points, each rail's 16 um pads on every
-# second M9 strap of the rail
+# bump plan: the top's IR feed points
+# Each rail has a 16 um pad every 43.2 um in both directions, the VSS pads
+# 10.8 um west of and 21.6 um above the VDD pads. This is the chip's bump
+# map, and the M9 straps under each pad take its current.
 TOP_BUMP_PLAN := $(TOP_DIR)/reports/supply_bumps.toml
 BUMP_PAD_UM := 16
+BUMP_PITCH_UM := 43.2
+BUMP_VDD_ORIGIN := 14.8 21.6
+BUMP_VSS_ORIGIN := 4.0 43.2
 
 $(TOP_DIR)/stamps/bumps: $(TOP_PDN_ODB)
 $(TOP_DIR)/stamps/bumps: STAGE_INPUTS = $(TOP_PDN_ODB) flow/top/bump_plan.py
-$(TOP_DIR)/stamps/bumps: STAGE_SETTINGS = $(BUMP_PAD_UM)
+$(TOP_DIR)/stamps/bumps: STAGE_SETTINGS = $(BUMP_PAD_UM) $(BUMP_PITCH_UM) $(BUMP_VDD_ORIGIN) $(BUMP_VSS_ORIGIN)
 
 $(TOP_BUMP_PLAN): $(TOP_DIR)/stamps/bumps
-	INPUT=$(TOP_PDN_ODB) OUTPUT=$@ BUMP_PAD_UM=$(BUMP_PAD_UM) \
+	INPUT=$(TOP_PDN_ODB) OUTPUT=$@ BUMP_PAD_UM=$(BUMP_PAD_UM) BUMP_PITCH_UM=$(BUMP_PITCH_UM) \
+	  BUMP_VDD_ORIGIN="$(BUMP_VDD_ORIGIN)" BUMP_VSS_ORIGIN="$(BUMP_VSS_ORIGIN)" \
 	  $(RUN_PYTHON) flow/top/bump_plan.py > $(TOP_DIR)/logs/2_2_bumps.log 2>&1
 
 # scan flops for the top's own registers
@@ -205,9 +211,9 @@ TOP_TREE_ROUTE_ODB := $(TOP_DIR)/5_1_global_route.odb
 TOP_DETAIL_ROUTE_ODB := $(TOP_DIR)/5_2_route.odb
 
 # clock trunk from the pin to the middle of the spine and a tap per column
-# The trunk nets take double width and spacing on the trunk layers, and the
-# tree stages route every clock net above the leaves on those layers only,
-# because the router gives no range to single nets. The estimates use M6.
+# The trunk nets take a rule of wide wires on the trunk layers, and the tree
+# stages route every clock net above the leaves on those layers only, because
+# the router gives no range to single nets. The estimates use M6.
 # M5 to M7 also kept the trunk on M6, but one such run left the tile pins at
 # 282 to 302 ps.
 TOP_TRUNK_BUFFER := BUFx12_ASAP7_75t_L

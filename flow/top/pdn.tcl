@@ -30,14 +30,18 @@ $block setCoreArea [odb::new_Rect [$die_core xMin] $spine_bottom [$die_core xMax
 # M6 straps take 12 of every 84 M6 tracks (14%) in the spine, within the
 # share that the spine height allows for the grid. The V6 and V8 arrays get
 # their own cut pitch, because the default arrays break the via spacing rules.
+# M8 and M9 carry no signals, so their straps stand 1.1 um apart, just over
+# the kit's 1 um spacing for wide metal. At a 21.6 um pitch the current of
+# the spine and the SRAMs ran up to 21.6 um along one thin M8 strap to the
+# next strap with a bump.
 define_pdn_grid -name spine -voltage_domains CORE -pins M9
 add_pdn_stripe -grid spine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid spine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid spine -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing 4.64 -pitch 10.368 -offset 2.32
-add_pdn_stripe -grid spine -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid spine -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0 -extend_to_boundary
+add_pdn_stripe -grid spine -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid spine -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 4.0 -extend_to_boundary
 add_pdn_connect -grid spine -layers {M1 M2}
 add_pdn_connect -grid spine -layers {M2 M5}
 add_pdn_connect -grid spine -layers {M5 M6}
@@ -81,17 +85,23 @@ foreach net {VDD VSS} {
   add_pdn_stripe -grid tiles -layer M7 -nets $net -width $m7_width -pitch $column_pitch \
     -offset [lindex $columns 0]
 }
-add_pdn_stripe -grid tiles -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid tiles -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles -layers {M7 M8}
 add_pdn_connect -grid tiles -layers {M8 M9} -cut_pitch 0.114
 
 # memories
-# The memory supply pins are thin M4 rails, so M5 straps cross them every 0.6 um.
+# The memory supply pins are thin M4 rails, so M5 straps cross them every
+# 0.6 um. M7 straps over each memory take its current from the spine's M6
+# straps straight up to M8. M6 itself stays as the spine has it, because
+# the clock trunk crosses the memories on M6.
 define_pdn_grid -macro -name memories -cells fakeregfile_64x64 -voltage_domains CORE -halo {2 2 2 2}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.48 -pitch 1.2 -offset 0.9
+add_pdn_stripe -grid memories -layer M7 -width 0.544 -spacing 1.0 -pitch 3.088 -offset 0.8
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid memories -layers {M7 M8}
 
 pdngen
 $block setCoreArea $die_core
