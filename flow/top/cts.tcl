@@ -41,7 +41,10 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $::env(CLOCK_BUFF
   -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
   -repair_clock_nets
 
-# each memory on the ungated leaf net whose buffer is nearest its clock pin
+# memory clock buffers
+# Each memory gets a leaf buffer of its own, a sibling of the ungated leaf
+# whose buffer is nearest its clock pins. Hung on that leaf itself, the
+# memory's pins and wire took its slew to 84 ps at the typical corner.
 set leaves {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -52,8 +55,13 @@ foreach net [$block getNets] {
     lappend leaves $net
   }
 }
+set memories {}
 foreach iterm $memory_pins {
-  set pin [$iterm getBBox]
+  dict lappend memories [[$iterm getInst] getName] $iterm
+}
+set index 0
+dict for {memory pins} $memories {
+  set pin [[lindex $pins 0] getBBox]
   set best ""
   set best_distance 1e18
   foreach net $leaves {
@@ -64,10 +72,23 @@ foreach iterm $memory_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "memory %s clock on %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_memory_$index]
+  set memory_net [odb::dbNet_create $block clknet_memory_$index]
+  $memory_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $memory_net
+  foreach iterm $pins {
+    $iterm connect $memory_net
+  }
+  set halo [expr {3 * $dbu}]
+  $buffer setLocation [expr {[$pin xMin] - $halo - [[$buffer getMaster] getWidth]}] [$pin yCenter]
+  $buffer setPlacementStatus PLACED
+  puts [format "memory %s clock on %s beside %s, %.1f um away" $memory [$buffer getName] [$leaf_buffer getName] \
     [expr {$best_distance / $dbu}]]
+  incr index
 }
+global_connect
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
