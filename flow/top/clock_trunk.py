@@ -218,18 +218,19 @@ for inst in made:
     print(f"  {inst.getName():20s} at {um(x):8.3f} {um(y):8.3f}")
 
 # The trunk and fishbone spans run 75 to 200 um. Their nets take 0.16 um
-# wires with 0.096 um spacing on the trunk layers, a fifth of the resistance
-# per um of a minimum wire. The kit allows only the widths of the layers'
-# width table, odd multiples of the 0.032 um minimum, so twice the minimum
-# width breaks M6.W.3 and M7.W.3.
+# wires on the trunk layers, a fifth of the resistance per um of a minimum
+# wire. The kit allows only the widths of the layers' width table, odd
+# multiples of the 0.032 um minimum, so twice the minimum width breaks M6.W.3
+# and M7.W.3. The rule gives no spacing, so the layers' table sets it (0.072
+# um beside a wide wire): with a spacing in a wide rule, the global router
+# stops on its own edge count (GRT-0228, an underflow).
 first_layer, last_layer = env["TRUNK_LAYERS"].split("-")
-design.evalTclString(f"create_ndr -name clock_trunk -width {{{first_layer}:{last_layer} 0.16}} "
-                     f"-spacing {{{first_layer}:{last_layer} 0.096}}")
+design.evalTclString(f"create_ndr -name clock_trunk -width {{{first_layer}:{last_layer} 0.16}}")
 trunk_nets = [inst.findITerm("Y").getNet() for inst in made
               if not inst.getName().startswith(("clk_tap_", "clk_registers_", "clk_inputs_", "clk_outputs_"))]
 for net in trunk_nets:
     design.evalTclString(f"assign_ndr -ndr clock_trunk -net {net.getName()}")
-print("clock trunk: 0.16 um wires and 0.096 um spacing on " + ", ".join(net.getName() for net in trunk_nets))
+print("clock trunk: 0.16 um wires on " + ", ".join(net.getName() for net in trunk_nets))
 
 # legal sites for the new buffers, which then stay put
 design.evalTclString("set_placement_padding -global -left 1 -right 1")
