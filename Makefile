@@ -317,6 +317,7 @@ clean-top:
 -include flow/top.mk
 -include flow/top_final.mk
 -include flow/checks.mk
+-include flow/views.mk
 
 # sign-off of both levels
 # The tile's feed points in signoff/ are a committed copy of the list that
@@ -337,9 +338,12 @@ signoff-top: $(TOP_NETLIST) $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TILE_VIE
 	$(SIGNOFF) run signoff/ssbic.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The top's run needs the tile's, and is made whatever the tile's verdict.
+# The hand-off views of both levels follow.
 signoff:
 	@$(MAKE) --no-print-directory signoff-tile; tile=$$?; \
 	  $(MAKE) --no-print-directory signoff-top; top=$$?; \
-	  echo "signoff: tile exit $$tile, top exit $$top"; test $$tile -eq 0 && test $$top -eq 0
+	  $(MAKE) --no-print-directory tile-views top-views; views=$$?; \
+	  echo "signoff: tile exit $$tile, top exit $$top, views exit $$views"; \
+	  test $$tile -eq 0 && test $$top -eq 0 && test $$views -eq 0
 
 .PHONY: signoff signoff-tile signoff-top signoff-supply

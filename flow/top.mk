@@ -26,8 +26,9 @@ $(TILE_DIR)/stamps/view_$(1): STAGE_INPUTS = $(TILE_VIEW_ODB) $(TILE_FUNC_SDC) f
 $(TILE_DIR)/stamps/view_$(1): STAGE_SETTINGS = $(2)
 
 $(TILE_VIEWS_DIR)/ssbic_tile_$(1).lib: $(TILE_DIR)/stamps/view_$(1) $(2)
-	@mkdir -p $$(@D) $(TILE_DIR)/logs
+	@mkdir -p $$(@D) $(TILE_DIR)/logs $(TILE_DIR)/timing_views
 	INPUT=$(TILE_VIEW_ODB) SDC=$(TILE_FUNC_SDC) SPEF="$(TILE_VIEW_SPEF)" CORNER=$(1) CORNER_LIBS="$(2)" OUTPUT=$$@ \
+	  VIEW_SDC=$(TILE_DIR)/timing_views/ssbic_tile_$(1).sdc \
 	  $(RUN_OPENROAD) -log $(TILE_DIR)/logs/view_$(1).log flow/top/tile_timing_view.tcl > /dev/null
 endef
 
@@ -35,8 +36,8 @@ $(eval $(call tile_view,ss,$(SLOW_LIBS)))
 $(eval $(call tile_view,tt,$(TYPICAL_LIBS)))
 $(eval $(call tile_view,ff,$(FAST_LIBS)))
 
-# routed netlist, SPEF and functional constraints beside the views
-TILE_HANDOFF := $(TILE_VIEWS_DIR)/ssbic_tile.v $(TILE_VIEWS_DIR)/ssbic_tile.spef $(TILE_VIEWS_DIR)/ssbic_tile.sdc
+# routed netlist and SPEF beside the views
+TILE_HANDOFF := $(TILE_VIEWS_DIR)/ssbic_tile.v $(TILE_VIEWS_DIR)/ssbic_tile.spef
 
 $(TILE_DIR)/stamps/handoff: $(TILE_FINAL_ODB) $(TILE_FINAL_SPEF)
 $(TILE_DIR)/stamps/handoff: STAGE_INPUTS = $(TILE_FINAL_ODB) $(TILE_FINAL_SPEF) $(TILE_FUNC_SDC) flow/common/handoff.tcl
@@ -47,7 +48,6 @@ $(TILE_HANDOFF) &: $(TILE_DIR)/stamps/handoff
 	INPUT=$(TILE_FINAL_ODB) NETLIST=$(TILE_VIEWS_DIR)/ssbic_tile.v LEF= FILL_CELLS="$(FILL_CELLS)" TAP_CELL=$(TAP_CELL) \
 	  $(RUN_OPENROAD) -log $(TILE_DIR)/logs/handoff.log flow/common/handoff.tcl > /dev/null
 	cp $(TILE_FINAL_SPEF) $(TILE_VIEWS_DIR)/ssbic_tile.spef
-	cp $(TILE_FUNC_SDC) $(TILE_VIEWS_DIR)/ssbic_tile.sdc
 
 tile-views: $(TILE_VIEWS) $(TILE_HANDOFF)
 
@@ -191,6 +191,7 @@ $(TOP_DIR)/stamps/tile_view_$(1): STAGE_SETTINGS = $(2)
 $(TOP_TILE_VIEWS_DIR)/ssbic_tile_$(1).lib: $(TOP_DIR)/stamps/tile_view_$(1) $(2)
 	@mkdir -p $$(@D) $(TOP_DIR)/logs
 	INPUT=$(TILE_TREE_ODB) SDC=$(TILE_FUNC_SDC) SPEF="" CORNER=$(1) CORNER_LIBS="$(2)" OUTPUT=$$@ \
+	  VIEW_SDC=$(TOP_TILE_VIEWS_DIR)/ssbic_tile_$(1).view.sdc \
 	  $(RUN_OPENROAD) -log $(TOP_DIR)/logs/tile_view_$(1).log flow/top/tile_timing_view.tcl > /dev/null
 endef
 

@@ -10,7 +10,7 @@ read_db $::env(INPUT)
 set source [open $::env(SDC)]
 set text [string map [list "\\\n" " "] [read $source]]
 close $source
-set view_sdc [file rootname $::env(OUTPUT)].view.sdc
+set view_sdc $::env(VIEW_SDC)
 set filtered [open $view_sdc w]
 foreach line [split $text "\n"] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
