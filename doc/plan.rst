@@ -245,6 +245,58 @@ A register therefore takes its reset value 2 + ``RESET_DEPTH`` = 6 cycles after 
 
 The word code of every stage is reset, so ``out_valid`` and ``out_type`` are known from the first cycle after reset. Configuration registers, accumulators, model taps, broadcast copies, the gradient pipeline, the delay-memory pointer and the output register are reset too. A clock gate's functional enable is its register's own enable ORed with the reset leaf, so gated registers take their reset value, and its test enable is ``scan_en``.
 
+Broadcast copies
+----------------
+
+The model taps, the configuration write bus and the reset reach every tile, so they travel through copy registers, and no register of the tap or configuration broadcast may drive more than 24 loads in the routed design. Every copy is a register of the RTL. Copies that synthesis would merge carry a keep attribute, and no later stage adds, merges or removes a register. Loads are counted through buffers and inverters, as the broadcast fanout check (``make check-tile``, ``make check-top``) counts them, and the scan input of the next flop in a chain is one of them. The figures are from the routed databases of release build 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 32 30
+
+   * - level
+     - register
+     - copies
+     - loads of each
+   * - top
+     - configuration write bus, 23 bits (decoder ``cfg_valid``, ``cfg_address``, ``cfg_data``)
+     - one for each column (``g_column[c].u_broadcast``, stage 3), serving its two tiles
+     - decoder register 9 to 10, column copy 3
+   * - top
+     - configuration bus of the LMS update (``u_lms.bus_write``, ``bus_read``, ``bus_address``, ``bus_data``)
+     - one, kept apart from the column copies that load in the same cycle
+     - 2 to 16
+   * - top
+     - rounded model taps, 80 bits (``u_lms`` tap register)
+     - one for each column (stage 32), serving its two tiles
+     - tap register 10, column copy 3
+   * - top
+     - adaptation step, 4 bits
+     - one for each of the ten accumulators
+     - bit 0: 26 to 34, bit 1: 23 to 24, bits 2 and 3: 10 to 13
+   * - top
+     - reset tree
+     - a root copy, one copy for each column, then a branch stage and leaves in each module
+     - 2 to 23
+   * - tile
+     - model taps, 80 bits (``tap_q``)
+     - a second copy (``tap_copy_q``) of bits 2 and 3 of each low nibble, 20 bits
+     - copied bits 5 to 6 on ``tap_q`` and 7 to 10 on the copy, other bits 13 to 17
+   * - tile
+     - configuration bus (``cfg_valid_q``, ``cfg_addr_q``, ``cfg_data_q``)
+     - none
+     - 4 to 20
+   * - tile
+     - reset
+     - two boundary copies (``reset_root_q``) and 27 leaves (``reset_leaf_q``)
+     - 3 to 21
+
+The column copies, the LMS bus copy and the step copies are part of the architecture and were in the first RTL, before any placement. The step copies lie inside the LMS update, outside the broadcast, so the fanout check does not count them.
+
+The tile's tap copy is the only one chosen from a placed design. The fanout check on the routed tile of run tile-5 found twelve ``tap_q`` registers over the limit, worst 29 loads, all of them bits 2 and 3 of a low coefficient nibble, which feed the most product terms of the channel model. The low product was rewritten as four shifted rows, and a kept second copy of those 20 bits, on a reset leaf of its own, drives the upper seven bits of rows 2 and 3 while ``tap_q`` drives the lower seven. The sum is the same, so the model and the bench did not change. The worst tap register then drove 17 loads at the next global route and in the routed tile of run tile-6 (commit 3ec68f7, the RTL freeze). No copy was chosen from a timing report.
+
+Sign-off's ``equiv`` check proves the final netlist of each level equal to its synthesized netlist, and its ``rtl`` check proves it equal to the RTL, output by output and register by register (next state, clock and reset). Both passed at both levels in release build 3 (run records, Release builds), with ``scan_en`` held at 0. The registers of each final netlist match those of its synthesized netlist one for one, 2,269 in the tile and 4,729 in the top, and the fanout check finds every copy of the table in the routed databases.
+
 Floorplan
 ---------
 
@@ -257,7 +309,37 @@ The outline is sized for 60% utilization of the routed tile, not of the first ne
 
 ``3,380 um2 x 1.12 x 1.16 / 0.60 = 7,320 um2``, or about 49 um by 148 um at 1:3.
 
-The outline is corrected from the synthesized area at the chosen ``EQ_TAPS``, and again from the first routed tile before the top floorplan is frozen. The tile's signal pins sit on its spine edge on M3 and M5, grouped by interface so that each group faces the spine register that serves it, with ``clk`` at the middle of the edge.
+The outline is corrected from the synthesized area at the chosen ``EQ_TAPS``, and again from the first routed tile before the top floorplan is frozen.
+
+The first estimate was 26,000 cells for each tile at the planned three equalizer taps and 14,000 for the top, 430,000 in all. With ``EQ_TAPS`` at its maximum of 4, synthesis gives 23,954 cells for the tile (3,124 um2) and 17,942 for the top, so the planned size is 401,206 synthesized cells at both levels, 6.7% under the first estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - tile
+     - top
+     - both levels
+   * - first estimate
+     - 26,000
+     - 14,000
+     - 430,000
+   * - synthesized, ``EQ_TAPS`` = 4
+     - 23,954
+     - 17,942
+     - 401,206
+   * - synthesized, buffers and ties aside (sign-off's count)
+     - 22,957
+     - 17,346
+     - 384,658
+   * - placed with scan, clock trees and repair, release build 3
+     - 25,149
+     - 28,854
+     - 431,238
+
+The tile estimate holds about 2,000 cells for each tile that the design does not need. Each equalizer tap costs the tile about 3,600 cells (16,851, 20,524 and 24,045 in the first synthesis at two, three and four taps), so 26,000 cells would take about four and a half taps, more than the accepted four. The top comes out 3,942 cells over its estimate, which did not count the column copies of the tap and configuration broadcast (824 flip-flops), the gradient reduction pipeline (670) and the read-answer delay line (552), or an inverter for nearly every flip-flop (3,576 inverters for 4,729 flip-flops), which the scan-ready flip-flop needs because it has an inverted output only. No function was added or removed to move either count. The placed count is higher mainly because of buffers: the top places 11,151 (5,685 from repair in placement, 3,541 for hold and 673 in the clock tree) where synthesis gave 594.
+
+The tile's signal pins sit on its spine edge on M3 and M5, grouped by interface so that each group faces the spine register that serves it, with ``clk`` at the middle of the edge.
 
 Spine
 ~~~~~

@@ -12,6 +12,8 @@ from ssbic_model import SsbicModel
 CASES = ROOT / "tests" / "cases"
 DEPTH = 4096
 LATENCY = 27
+RESET_LATENCY = 6
+GRADIENT_STAGE = 26
 LEVELS = (-3, -1, 1, 3)
 
 
@@ -724,10 +726,50 @@ def reset():
     case.reset(2, busy=True)
     case.words(channel.words(6))
     last_word = case.words(channel.words(30))
+
+    # A reset that the synchronizer samples at one edge only acts while the
+    # word with the largest error is in the tiles' gradient output registers,
+    # and every accumulator must still read zero. The slot behind that word
+    # is a gap, because the output collection register has no reset: after a
+    # single sample it shows a data word's soft output for one cycle with
+    # out_valid low.
+    for address in range(ACCUMULATOR, ACCUMULATOR + 10):
+        case.write(address, 0)
+    case.write(CONTROL, 1)
+    case.words(channel.words(10))
+
+    # frozen at zero taps, a sample on the slicer threshold gives the error -32
+    threshold_word = [(-64, -64)] * 16
+    single_word = case.words([threshold_word])
+    case.gap(GRADIENT_STAGE - RESET_LATENCY - 1, noisy=False)
+    single_reset = case.cycle(0, 0, 0, 0)
+    expect(single_reset + RESET_LATENCY == single_word + GRADIENT_STAGE,
+           "reset: the single-sample reset misses the gradient stage")
+    case.words(channel.words(RESET_LATENCY))
+    single_first = case.words(channel.words(1))
+    single_reads = [case.read(address) for address in range(ACCUMULATOR, ACCUMULATOR + 10)]
+    case.words(channel.words(20))
+
+    # the same in mid-traffic, with the pins busy in the low cycle
+    case.words(channel.words(30))
+    case.words([threshold_word])
+    case.gap()
+    case.words(channel.words(GRADIENT_STAGE - RESET_LATENCY - 2))
+    case.reset(1, busy=True)
+    case.words(channel.words(RESET_LATENCY))
+    single_busy = case.words(channel.words(20))
+    for address in range(ACCUMULATOR, ACCUMULATOR + 10):
+        case.read(address)
     drain(case)
 
     run = Run(case.slots)
-    for slot in (first_word, long_word, last_word):
+    unreset = Run(case.slots[:single_reset] + [(1, 0, 0, 0)] * (LATENCY + 2))
+    soft = unpack_word(unreset.outputs[single_word + LATENCY][3])
+    expect(all(part - 32 * level(part) == -32 for sample in soft for part in sample),
+           "reset: the word ahead of the single-sample reset does not carry the largest error")
+    expect(all(run.answer(slot)[1] == 0 for slot in single_reads),
+           "reset: an accumulator is not zero after the single-sample reset")
+    for slot in (first_word, long_word, last_word, single_first, single_busy):
         known, valid, kind, _ = run.outputs[slot + LATENCY]
         expect(known and valid and not kind, f"reset: the first accepted word of slot {slot} does not come out")
         expect(not run.outputs[slot + LATENCY - 1][2] and not run.outputs[slot + LATENCY - 1][1],
