@@ -71,10 +71,15 @@ module ssbic_output_register
     end
   end
 
+  // A gap leaves as zeros. The collection register has no reset, so after
+  // a reset of one cycle it still holds the word that was in flight.
   always_comb begin
     word = collected;
     if (read) begin
       word[1:0] = answer;
+    end
+    if (code == CODE_GAP) begin
+      word = '0;
     end
   end
 

@@ -13,6 +13,7 @@ CASES = ROOT / "tests" / "cases"
 DEPTH = 4096
 LATENCY = 27
 RESET_LATENCY = 6
+SOFT_STAGE = 25
 GRADIENT_STAGE = 26
 LEVELS = (-3, -1, 1, 3)
 
@@ -729,10 +730,7 @@ def reset():
 
     # A reset that the synchronizer samples at one edge only acts while the
     # word with the largest error is in the tiles' gradient output registers,
-    # and every accumulator must still read zero. The slot behind that word
-    # is a gap, because the output collection register has no reset: after a
-    # single sample it shows a data word's soft output for one cycle with
-    # out_valid low.
+    # and every accumulator must still read zero.
     for address in range(ACCUMULATOR, ACCUMULATOR + 10):
         case.write(address, 0)
     case.write(CONTROL, 1)
@@ -750,12 +748,17 @@ def reset():
     single_reads = [case.read(address) for address in range(ACCUMULATOR, ACCUMULATOR + 10)]
     case.words(channel.words(20))
 
-    # the same in mid-traffic, with the pins busy in the low cycle
+    # The same in mid-traffic, with the pins busy in the low cycle. The word
+    # behind is in the tiles' soft output registers when the reset acts, so
+    # the output collection register, which has no reset, still loads it. Its
+    # slot must leave as zeros.
     case.words(channel.words(30))
     case.words([threshold_word])
-    case.gap()
-    case.words(channel.words(GRADIENT_STAGE - RESET_LATENCY - 2))
+    collected_word = case.words(channel.words(GRADIENT_STAGE - RESET_LATENCY - 1))
+    busy_reset = len(case)
     case.reset(1, busy=True)
+    expect(busy_reset + RESET_LATENCY == collected_word + SOFT_STAGE,
+           "reset: the busy single-sample reset misses the soft output stage")
     case.words(channel.words(RESET_LATENCY))
     single_busy = case.words(channel.words(20))
     for address in range(ACCUMULATOR, ACCUMULATOR + 10):
@@ -767,6 +770,12 @@ def reset():
     soft = unpack_word(unreset.outputs[single_word + LATENCY][3])
     expect(all(part - 32 * level(part) == -32 for sample in soft for part in sample),
            "reset: the word ahead of the single-sample reset does not carry the largest error")
+    unreset_busy = Run(case.slots[:busy_reset] + [(1, 0, 0, 0)] * (LATENCY + 2))
+    _, valid, kind, data = unreset_busy.outputs[collected_word + LATENCY]
+    expect(valid and not kind and data,
+           "reset: the word in the soft output registers at the busy single-sample reset has no soft output")
+    expect(run.outputs[collected_word + LATENCY] == (True, 0, 0, 0),
+           "reset: the word in the soft output registers at the busy single-sample reset comes out")
     expect(all(run.answer(slot)[1] == 0 for slot in single_reads),
            "reset: an accumulator is not zero after the single-sample reset")
     for slot in (first_word, long_word, last_word, single_first, single_busy):
