@@ -4,13 +4,43 @@ TOP_FINAL_SPEF := $(TOP_DIR)/final.spef
 TOP_GDS := $(TOP_DIR)/final.gds
 TOP_PICTURE := $(TOP_DIR)/reports/top_routed.png
 
+# ECO on the routed top, with extracted parasitics and the tile's hand-off
+# views, then an incremental route
+TOP_ECO_ODB := $(TOP_DIR)/5_3_eco.odb
+TOP_ECO_SLEW_MARGIN := 10
+TOP_ECO_CAP_MARGIN := 10
+TOP_ECO_HOLD_MARGIN := 5
+
+$(TOP_DIR)/stamps/eco: $(TOP_DETAIL_ROUTE_ODB) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
+$(TOP_DIR)/stamps/eco: STAGE_INPUTS = $(TOP_DETAIL_ROUTE_ODB) $(TILE_SLOW_LIB) $(TILE_FAST_LIB) flow/top/eco.tcl \
+  $(TOP_CORNER_SCRIPTS) $(TOP_FUNC_SDC)
+$(TOP_DIR)/stamps/eco: STAGE_SETTINGS = $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_CAP_MARGIN) $(TOP_ECO_HOLD_MARGIN) \
+  $(PLACE_DONT_USE) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(CLOCK_WIRE_LAYER) $(TOP_BACKEND_THREADS)
+
+TOP_ECO_ENV = SDC=$(TOP_FUNC_SDC) REPORTS_DIR=$(TOP_DIR)/reports \
+  SLOW_LIBS="$(TOP_FINAL_SLOW_LIBS)" FAST_LIBS="$(TOP_FINAL_FAST_LIBS)" \
+  SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+  SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+
+$(TOP_ECO_ODB): $(TOP_DIR)/stamps/eco $(CORNER_LIBS)
+	$(TOP_ECO_ENV) ECO_STEP=before INPUT=$(TOP_DETAIL_ROUTE_ODB) SPEF=$(TOP_DIR)/5_3_eco_before.spef \
+	  $(RUN_TOP_BACKEND) -log $(TOP_DIR)/logs/5_3_eco_before.log flow/top/eco.tcl > /dev/null
+	$(TOP_ECO_ENV) ECO_STEP=edit INPUT=$(TOP_DETAIL_ROUTE_ODB) SPEF=$(TOP_DIR)/5_3_eco_before.spef OUTPUT=$@.part \
+	  $(RUN_TOP_BACKEND) -log $(TOP_DIR)/logs/5_3_eco.log flow/top/eco.tcl > /dev/null
+	$(TOP_ECO_ENV) ECO_STEP=after INPUT=$@.part SPEF=$(TOP_DIR)/5_3_eco_after.spef \
+	  $(RUN_TOP_BACKEND) -log $(TOP_DIR)/logs/5_3_eco_after.log flow/top/eco.tcl > /dev/null
+	@grep '^eco:' $(TOP_DIR)/logs/5_3_eco_after.log
+	mv $@.part $@
+
+eco-top: $(TOP_ECO_ODB)
+
 # fill of the spine rows, the final database and its DEF
-$(TOP_DIR)/stamps/fill: $(TOP_DETAIL_ROUTE_ODB)
-$(TOP_DIR)/stamps/fill: STAGE_INPUTS = $(TOP_DETAIL_ROUTE_ODB) flow/top/fill.tcl
+$(TOP_DIR)/stamps/fill: $(TOP_ECO_ODB)
+$(TOP_DIR)/stamps/fill: STAGE_INPUTS = $(TOP_ECO_ODB) flow/top/fill.tcl
 $(TOP_DIR)/stamps/fill: STAGE_SETTINGS = $(FILL_CELLS) $(TOP_BACKEND_THREADS)
 
 $(TOP_FINAL_ODB) $(TOP_FINAL_DEF) &: $(TOP_DIR)/stamps/fill
-	INPUT=$(TOP_DETAIL_ROUTE_ODB) OUTPUT=$(TOP_FINAL_ODB) DEF=$(TOP_FINAL_DEF) FILL_CELLS="$(FILL_CELLS)" \
+	INPUT=$(TOP_ECO_ODB) OUTPUT=$(TOP_FINAL_ODB) DEF=$(TOP_FINAL_DEF) FILL_CELLS="$(FILL_CELLS)" \
 	  $(RUN_TOP_BACKEND) -log $(TOP_DIR)/logs/5_3_fill.log flow/top/fill.tcl > /dev/null
 
 # extracted timing at both corners with the tile's hand-off views
@@ -59,11 +89,11 @@ $(TOP_PICTURE): $(TOP_DIR)/stamps/picture
 
 gds-top: $(TOP_GDS) $(TOP_PICTURE)
 
-.PHONY: report-top gds-top top-views
+.PHONY: eco-top report-top gds-top top-views
 
-# hand-off of the top: abstract LEF, routed netlist, SPEF and constraints
+# hand-off of the top: abstract LEF, routed netlist and SPEF
 TOP_VIEWS_DIR := $(TOP_DIR)/views
-TOP_HANDOFF := $(TOP_VIEWS_DIR)/ssbic.lef $(TOP_VIEWS_DIR)/ssbic.v $(TOP_VIEWS_DIR)/ssbic.spef $(TOP_VIEWS_DIR)/ssbic.sdc
+TOP_HANDOFF := $(TOP_VIEWS_DIR)/ssbic.lef $(TOP_VIEWS_DIR)/ssbic.v $(TOP_VIEWS_DIR)/ssbic.spef
 
 $(TOP_DIR)/stamps/handoff: $(TOP_FINAL_ODB) $(TOP_FINAL_SPEF)
 $(TOP_DIR)/stamps/handoff: STAGE_INPUTS = $(TOP_FINAL_ODB) $(TOP_FINAL_SPEF) $(TOP_FUNC_SDC) flow/common/handoff.tcl
@@ -74,6 +104,5 @@ $(TOP_HANDOFF) &: $(TOP_DIR)/stamps/handoff
 	INPUT=$(TOP_FINAL_ODB) NETLIST=$(TOP_VIEWS_DIR)/ssbic.v LEF=$(TOP_VIEWS_DIR)/ssbic.lef FILL_CELLS="$(FILL_CELLS)" TAP_CELL=$(TAP_CELL) \
 	  $(RUN_OPENROAD) -log $(TOP_DIR)/logs/handoff.log flow/common/handoff.tcl > /dev/null
 	cp $(TOP_FINAL_SPEF) $(TOP_VIEWS_DIR)/ssbic.spef
-	cp $(TOP_FUNC_SDC) $(TOP_VIEWS_DIR)/ssbic.sdc
 
 top-views: $(TOP_HANDOFF)

@@ -1,0 +1,364 @@
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/top/open_corners.tcl
+source $::env(FLOW_DIR)/top/reports.tcl
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+set step $::env(ECO_STEP)
+
+# The kit gives M8 and M9 no resistance. They take the extraction rules'
+# values ahead of extraction and timing.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Every line of the violator table must be understood, so that a changed
+# report format stops the stage instead of counting no violation.
+proc violators {check corner} {
+  sta::redirect_string_begin
+  report_check_types -$check -violators -scenes $corner
+  set text [sta::redirect_string_end]
+  set rows {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> pin limit value slack]} {
+      lappend rows [list $slack $pin $value $limit]
+    } elseif {![regexp {^(|max slew|max capacitance|Pin\s+Limit\s+(Slew|Cap)\s+Slack|-+)$} $line]} {
+      error "eco: unparsed line in the $check report at the $corner corner: $line"
+    }
+  }
+  return [lsort -real -index 0 $rows]
+}
+
+proc report_eco {file title} {
+  set channel [open $file w]
+  puts $channel "$title\n"
+  foreach corner {slow fast} {
+    puts $channel [format "%-5s setup wns %7.1f ps  tns %9.1f ps  hold wns %7.1f ps  tns %9.1f ps" $corner \
+      [slack_ps $corner max worst] [slack_ps $corner max total] [slack_ps $corner min worst] [slack_ps $corner min total]]
+  }
+  puts $channel ""
+  foreach corner {slow fast} {
+    foreach {check unit} {max_slew ps max_capacitance fF} {
+      set rows [violators $check $corner]
+      set worst "none"
+      if {[llength $rows]} {
+        lassign [lindex $rows 0] slack pin value limit
+        set worst "worst $pin $value $unit against $limit $unit"
+      }
+      puts $channel [format "%-5s %-15s %4d violations, %s" $corner $check [llength $rows] $worst]
+    }
+  }
+  close $channel
+  foreach corner {slow fast} {
+    report_check_types -max_slew -max_capacitance -violators -scenes $corner >> $file
+  }
+}
+
+# setup and hold wns and slew violations of each corner, from a report above
+proc read_figures {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set figures {}
+  foreach corner {slow fast} {
+    if {![regexp -line "^$corner\\s+setup wns\\s+(\\S+) ps\\s+tns\\s+\\S+ ps\\s+hold wns\\s+(\\S+) ps" $text -> setup hold]
+        || ![regexp -line "^$corner\\s+max_slew\\s+(\\d+) violations" $text -> slews]} {
+      error "eco: no $corner corner figures in $file"
+    }
+    dict set figures $corner [dict create setup $setup hold $hold slews $slews]
+  }
+  return $figures
+}
+
+# OpenRCX rewrites every wire of the block as it extracts, and a detailed
+# route after it found over 800,000 violations. The routed database and the
+# ECO's own are therefore extracted and reported in sessions of their own
+# (ECO_STEP before and after), and the edits run in a third (ECO_STEP edit).
+if {$step in {before after}} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(SPEF)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF)
+  }
+  source $::env(FLOW_DIR)/common/timing_setup.tcl
+  set_propagated_clock [all_clocks]
+  report_eco $reports/eco_$step.txt "routed, extracted, $step the ECO"
+
+  if {$step eq "after"} {
+    set before [read_figures $reports/eco_before.txt]
+    set after [read_figures $reports/eco_after.txt]
+    set channel [open $reports/eco_changes.txt]
+    set changes [llength [split [string trim [read $channel]] "\n"]]
+    close $channel
+    set slews [lmap corner {slow fast} {
+      format "%s %d to %d" $corner [dict get $before $corner slews] [dict get $after $corner slews]
+    }]
+    set slacks [lmap {corner name} {slow setup fast setup slow hold fast hold} {
+      format "%s %s %.1f to %.1f" $corner $name [dict get $before $corner $name] [dict get $after $corner $name]
+    }]
+    puts "eco: $changes cells changed, slew violations [join $slews {, }], wns [join $slacks {, }] ps"
+  }
+  exit
+}
+
+# master, location and orientation of every cell
+proc cell_states {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# cell pins on every signal net
+proc net_pins {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+proc pin_nets {inst direction} {
+  set names {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm $direction] && [$iterm getNet] ne "NULL"} {
+      lappend names [[$iterm getNet] getName]
+    }
+  }
+  return [join $names ,]
+}
+
+# shapes of every routed net, for the nets that the router rerouted
+proc wire_shapes {} {
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set piece [odb::new_dbWirePathShape]
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    set shapes {}
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $piece]} {
+        set shape [odb::dbWirePathShape_shape_get $piece]
+        lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    dict set nets [$net getName] [lsort $shapes]
+  }
+  return $nets
+}
+
+proc destroy_wire {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# timing on the extracted parasitics
+# The SPEF is read over a placement estimate, so that every net keeps its
+# extracted parasitics and the nets that the resizer changes are estimated
+# from placement. Without that estimate the resizer took their wires as free
+# and buffered long nets with BUFx2, which cost an output path 16 ps.
+source $::env(FLOW_DIR)/common/timing_setup.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF)
+}
+set setup_before [slack_ps slow max worst]
+set hold_before [expr {min([slack_ps slow min worst], [slack_ps fast min worst])}]
+puts [format "eco: setup wns %.1f ps, hold wns %.1f ps before the edits" $setup_before $hold_before]
+
+# edits
+# The clock nets are dont_touch while the resizer runs, so that the trunk
+# and the tree keep their buffers and wires. The registers' masters are kept
+# from resizing too, because a resized flop moves its clock pin.
+set cells_before [cell_states]
+set nets_before [net_pins]
+set untouched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend untouched $net
+  }
+}
+set_dont_use [get_lib_cells -of_objects [all_registers -cells]]
+global_route -start_incremental
+
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+
+# Setup is repaired only where the edits left it worse than the routed
+# database had it, and only back to that slack. Hold is repaired to the
+# stage's margin, or to the routed database's slack where that is larger:
+# the tree stage repairs hold on global-route parasitics with 12 ps, and one
+# detailed route left 0.9 ps of it at the fast corner. Pin swapping and buffer
+# removal are left out, because they rewire cells that are otherwise
+# unchanged.
+if {[slack_ps slow max worst] < $setup_before} {
+  repair_timing -setup -setup_margin $setup_before -skip_pin_swap -skip_buffer_removal -verbose
+}
+set hold_target [expr {max($hold_before, $::env(HOLD_MARGIN))}]
+if {min([slack_ps slow min worst], [slack_ps fast min worst]) < $hold_target} {
+  repair_timing -hold -hold_margin $hold_target -skip_pin_swap -skip_buffer_removal -verbose
+}
+foreach net $untouched {
+  $net setDoNotTouch 0
+}
+puts [format "eco: setup wns %.1f ps, hold wns %.1f ps after the edits, estimated" [slack_ps slow max worst] \
+  [expr {min([slack_ps slow min worst], [slack_ps fast min worst])}]]
+
+# legal places for new and resized cells
+# Every other placed cell is LOCKED while the legalizer runs, so that only
+# new and resized cells move, and is set back to PLACED after.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# change list
+set cells_after [cell_states]
+set changes {}
+set changed_cells {}
+dict for {name state} $cells_after {
+  lassign $state master location orient
+  if {![dict exists $cells_before $name]} {
+    set inst [$block findInst $name]
+    lappend changes "inserted $name $master from [pin_nets $inst isInputSignal] to [pin_nets $inst isOutputSignal]"
+    lappend changed_cells $name
+    continue
+  }
+  lassign [dict get $cells_before $name] old_master old_location old_orient
+  if {$master ne $old_master} {
+    lappend changes "resized $name $old_master to $master"
+    lappend changed_cells $name
+  } elseif {$location ne $old_location || $orient ne $old_orient} {
+    error "eco: $name moved from $old_location to $location but was not changed"
+  }
+}
+dict for {name state} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    lappend changes "removed $name [lindex $state 0]"
+  }
+}
+set channel [open $reports/eco_changes.txt w]
+puts $channel [join $changes "\n"]
+close $channel
+
+# nets whose pins changed or moved
+set nets_after [net_pins]
+set changed_nets {}
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set changed_nets $name 1
+  }
+}
+foreach name $changed_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {[$net getSigType] eq "CLOCK"} {
+    error "eco: clock net $name changed"
+  }
+  destroy_wire $net
+}
+puts "eco: [llength $changes] cells changed, [dict size $changed_nets] nets to route again"
+
+# incremental route
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# The trunk and the roots of the tree carry non-default rules of double
+# spacing. A new router session reads that spacing to the rails at their pins
+# as violations (194 on the unchanged database), which the route that drew
+# them did not, and rips the clock nets up to mend them. Taken off the nets,
+# the rules made the router write those nets again at the default width. Their
+# spacing is therefore set to the layers' own for the route and put back after
+# it. The router still writes those nets again with the same shapes, but
+# without the taper at their pins.
+set spacings {}
+foreach rule [concat [$block getNonDefaultRules] [[$block getTech] getNonDefaultRules]] {
+  foreach layer [[$block getTech] getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL"} {
+      lappend spacings $layer_rule [$layer_rule getSpacing]
+      $layer_rule setSpacing [$layer getSpacing]
+    }
+  }
+}
+set wires_before [wire_shapes]
+
+# DRT-1231 (a pin without an access point) can stop the router on nets that
+# the edits did not touch. Their wires are destroyed too, and the route is
+# run again on the guides that they keep.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 3} {
+    error "eco: detailed route stopped with $message"
+  }
+  foreach {line pin} $pins {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+    puts "eco: wires of [$net getName] destroyed after DRT-1231 on $pin"
+    destroy_wire $net
+  }
+}
+foreach {layer_rule spacing} $spacings {
+  $layer_rule setSpacing $spacing
+}
+
+# nets that the router took up beside the changed ones
+set rerouted {}
+set wires_after [wire_shapes]
+dict for {name shapes} $wires_before {
+  if {![dict exists $wires_after $name] || [dict get $wires_after $name] ne $shapes} {
+    lappend rerouted $name
+  }
+}
+set clocks [lmap name $rerouted {
+  if {[[$block findNet $name] getSigType] ne "CLOCK"} continue
+  set name
+}]
+puts "eco: the router rerouted [llength $rerouted] further nets, [llength $clocks] of them clock nets: [lrange $rerouted 0 19]"
+
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  error "eco: $violations routing violations left, see $reports/eco_drc.rpt"
+}
+set antennas [check_antennas -report_file $reports/eco_antenna.txt]
+if {$antennas > 0} {
+  error "eco: $antennas antenna violations, see $reports/eco_antenna.txt"
+}
+
+write_db $::env(OUTPUT)
