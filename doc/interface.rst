@@ -248,7 +248,7 @@ The tile ``ssbic_tile`` processes one position. Every input is captured by a reg
 
    * - port
      - dir
-     - width (T = 3)
+     - width (T = 4)
      - content
    * - ``clk``
      - in
@@ -268,7 +268,7 @@ The tile ``ssbic_tile`` processes one position. Every input is captured by a reg
      - carrier phase, p mod 4, tied by the top
    * - ``smp_win``
      - in
-     - 16T (48)
+     - 16T (64)
      - raw samples of the equalizer window, slot i at bits 16i+15 to 16i for offset i - H
    * - ``smp_code``
      - in
@@ -300,7 +300,7 @@ The tile ``ssbic_tile`` processes one position. Every input is captured by a reg
      - cancelled sample
    * - ``cln_in``
      - in
-     - 16(T-1) (32)
+     - 16(T-1) (48)
      - cancelled samples of the equalizer window without the own one, in increasing offset
    * - ``cfg_valid``, ``cfg_addr``, ``cfg_data``
      - in
