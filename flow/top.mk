@@ -57,6 +57,10 @@ TOP_SIGNAL_LAYERS := M2-M7
 TOP_CLOCK_LAYERS := M4-M7
 TOP_SUPPLY_LAYERS := M8 M9
 TOP_PLACE_DENSITY := 0.60
+# port registers are held within these lines of the die (um): input
+# registers west of the first, output registers east of the second
+TOP_INPUT_REGISTER_MAX_X := 175
+TOP_OUTPUT_REGISTER_MIN_X := 200
 TOP_FLOORPLAN_ODB := $(TOP_DIR)/2_1_floorplan.odb
 TOP_PDN_ODB := $(TOP_DIR)/2_2_pdn.odb
 TOP_SCAN_ODB := $(TOP_DIR)/2_3_scan.odb
@@ -125,12 +129,14 @@ TOP_PLACE_SETTINGS = $(PLACE_DONT_USE) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) 
 
 $(TOP_DIR)/stamps/place_global: $(TOP_SCAN_ODB) $(TILE_SLOW_LIB)
 $(TOP_DIR)/stamps/place_global: STAGE_INPUTS = $(TOP_SCAN_ODB) $(TILE_SLOW_LIB) flow/top/place_global.tcl $(TIMING_SCRIPTS) $(TOP_FUNC_SDC)
-$(TOP_DIR)/stamps/place_global: STAGE_SETTINGS = $(TOP_PLACE_DENSITY) $(TAP_CELL) $(TOP_PLACE_SETTINGS)
+$(TOP_DIR)/stamps/place_global: STAGE_SETTINGS = $(TOP_PLACE_DENSITY) $(TAP_CELL) $(TOP_PLACE_SETTINGS) \
+  $(TOP_INPUT_REGISTER_MAX_X) $(TOP_OUTPUT_REGISTER_MIN_X)
 
 $(TOP_GLOBAL_ODB): $(TOP_DIR)/stamps/place_global $(SLOW_LIBS) $(TILE_SLOW_LIB)
 	INPUT=$(TOP_SCAN_ODB) OUTPUT=$@ SDC=$(TOP_FUNC_SDC) \
 	  SLOW_LIBS="$(TOP_TIMING_LIBS)" SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
 	  TAP_CELL=$(TAP_CELL) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+	  INPUT_REGISTER_MAX_X=$(TOP_INPUT_REGISTER_MAX_X) OUTPUT_REGISTER_MIN_X=$(TOP_OUTPUT_REGISTER_MIN_X) \
 	  $(RUN_OPENROAD) -log $(TOP_DIR)/logs/3_1_global.log flow/top/place_global.tcl > /dev/null
 
 # Four chains of the top's own registers on scan_in[35:32] and

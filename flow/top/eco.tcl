@@ -195,15 +195,17 @@ global_route -start_incremental
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 
-# Setup is repaired only where the edits left it worse than the routed
-# database had it, and only back to that slack. Hold is repaired to the
+# Setup is repaired where the edits left it worse than the routed database
+# had it, back to that slack, or where it is below the stage's margin, up to
+# that margin. Hold is repaired to the
 # stage's margin, or to the routed database's slack where that is larger:
 # the tree stage repairs hold on global-route parasitics with 12 ps, and one
 # detailed route left 0.9 ps of it at the fast corner. Pin swapping and buffer
 # removal are left out, because they rewire cells that are otherwise
 # unchanged.
-if {[slack_ps slow max worst] < $setup_before} {
-  repair_timing -setup -setup_margin $setup_before -skip_pin_swap -skip_buffer_removal -verbose
+set setup_target [expr {max($setup_before, $::env(SETUP_MARGIN))}]
+if {[slack_ps slow max worst] < $setup_target} {
+  repair_timing -setup -setup_margin $setup_target -skip_pin_swap -skip_buffer_removal -verbose
 }
 set hold_target [expr {max($hold_before, $::env(HOLD_MARGIN))}]
 if {min([slack_ps slow min worst], [slack_ps fast min worst]) < $hold_target} {
