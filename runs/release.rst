@@ -108,3 +108,48 @@ The project's own checks on this build:
 The flow's own report of the routed, extracted top gave tile clock pins at 262.4 to 278.3 ps against the 280 ps budget, top flops at 425.9 to 503.5 ps and SRAM clock pins at 480.8 to 505.4 ps. Excerpts of the worst setup and hold paths, of the flat timing, of the ports at global route and of the load at each SRAM cut are in runs/excerpts/ (``release3_*``). The pictures runs/top_routed.png and runs/tile_routed.png are of this build.
 
 Not run: an ECO stage for the slew misses, and the DRC deck on the windows that this draw left out (255 of 1,271 at the top, 36 of 65 at the tile).
+
+Release build 4
+---------------
+
+Commit b4d8cdc, ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone, started 08:39 and ended 13:29 (UTC, same day); the top's detailed route took 42 minutes for its first pass and 50 for its second on 4 threads. The tile gave ``SIGNOFF PASS ssbic_tile: 27 passed`` with the same figures as builds 1 to 3, and ``signoff run --release`` on the tile gave ``SIGNOFF PASS ssbic_tile: 28 passed``. The top gave::
+
+    SIGNOFF FAIL ssbic (not signed off): 24 passed; failed: ir, drc, slack, clocks, electrical
+
+Four of the five failed groups fail only because a row of the pending list has nothing left under it: the four classes of release build 3 are closed on this build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - class
+     - release build 3
+     - release build 4
+   * - static IR drop of the top (at most 2.2%)
+     - 3.23% (VDD, SRAM 2), 2.64% (VSS, SRAM 1)
+     - 1.056% (7.39 mV, VDD, at SRAM 2), 0.944% (VSS, at SRAM 1); drop map runs/top_drop_map_release4.png
+   * - DRC on the trunk
+     - 8 markers of M6.W.3, 2 of M7.W.3
+     - 0 markers on the 255 windows that the deck drew
+   * - clock slew at TT (at most 60 ps)
+     - 83.9 ps on 40 pins
+     - passes; worst clock slew 27.0 ps
+   * - signal slew at SS (at most 160 ps)
+     - 16 pins, worst 182.4 ps
+     - 0 pins; the ECO stage took 5 pins (worst 165.7 ps) to 0 with 78 cells
+   * - setup at SS, sign-off with the tile's views
+     - +17.8 ps
+     - -3.9 ps, ``output_setup/func/SS`` at ``out_data[243]``, 1 of 294 endpoints
+   * - port skew (at most 44.45 ps)
+     - passed
+     - 46.8 ps at ``out_data[52]_reg/CLK``, 34 of 549 port registers over
+
+Hold at FF is +4.6 ps. Power on the workload is 226.5 mW. Placed cells: 29,412 at the top, 384,646 at both levels counted by sign-off's levels check. Bench, gate simulation, equivalence, crossings, coverage, mutants (96.7%), LVS by trace, routing (0 violations) and goals passed.
+
+The ECO stage (runs/excerpts/release4_eco.txt) ran under make for the first time on this build: setup at SS -4.5 ps before and after, hold at FF +4.6 ps before and after, slew violations at SS 5 to 0.
+
+``make flat-timing`` on this build (runs/excerpts/release4_flat_timing.txt) gave FLAT TIMING FAIL: setup -5.9 ps at ``out_data[243]`` and input setup against the front end's clock -30.4 ps at ``g_ram[3].u_ram.write_data[11]_reg/D``; hold at FF +4.1 ps, skew 92.5 ps, output hold +49.0 ps (SS) and +6.1 ps (FF). ``make check-tile``, ``make check-top`` and ``make check-views`` were not run on this build, and neither was ``signoff run --release`` at the top, since the top does not sign off.
+
+Cause of both port misses: the placer put the input register copies of SRAMs 2 and 3 at those memories, up to 340 um from the in_* pins, and the output registers of columns 0 to 3 up to 330 um from the out_* pins, so both port paths carry that wire. The delay matching then held the output roots late (the port skew miss). Already at this build's global route, input setup against the front end's clock was -62.4 ps and output setup -28.9 ps. Commit 3ea8b9d holds input registers west of 175 um and output registers east of 200 um and places the rest again around them. A run of that change from this build's scan database reached the tree stage: setup +63.2 ps (this build +7.3), input setup +30.5 ps (-17.0), output setup +214.1 ps (+160.2), output hold at FF +12.3 ps (+12.5). Its global route did not finish and it was not routed; the next release build is to judge it.
+
+The picture runs/top_routed.png is of this build; excerpts are in runs/excerpts/ (``release4_*``).

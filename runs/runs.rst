@@ -179,6 +179,24 @@ Each row is one run of the flow. Slack is at the slow corner (SS, 0.63 V, 100 C)
      - none
      - 10 (top)
      - top 28,854 placed cells, 4,046 um2; tile 58.7%
+   * - release-4
+     - b4d8cdc
+     - both levels to GDS with the ECO stage; tile signed off, top fails on two port figures
+     - -3.9 (top)
+     - -3.9
+     - +4.6 (top, FF)
+     - none
+     - 0 (top)
+     - top 29,412 placed cells, 4,094 um2; IR 1.056%
+   * - top-7
+     - 3ea8b9d
+     - tree stage, from release-4's scan database, port registers held near their ports
+     - +63.2 (tree)
+     - 0
+     - +10.7 (FF, tree)
+     - not reached
+     -
+     - input setup +30.5, output setup +214.1 against the outside clock
 
 The placed tile runs time register to register with a quick clock tree built in the report session. The top runs use an ideal clock and the tile's slow-corner view from its placed database, so they are estimates until the top is built on the routed tile's views. Run tile-5 gives the sign-off figures: setup at SS, hold at FF.
 
@@ -187,4 +205,4 @@ The release builds are ``make signoff`` on a clean clone (runs/release.rst). Sla
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3ec68f7, the last change that a report asked for (the tap copies against the fanout of run tile-5, and the named data input of the channel model for the four-state simulation). From then on an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 3ec68f7, the last change that a report asked for (the tap copies against the fanout of run tile-5, and the named data input of the channel model for the four-state simulation). From then on an RTL change needs a reason from a report, a review or a failing test. One change has come since: commit 2e4cae4, asked for by a failing test (the reset case caught the output register passing a gap slot's word at cycle 869; the word is now zeroed).

@@ -47,3 +47,7 @@ Trial C's drop map, on the same scale:
 .. image:: top_drop_map_grid_trial.png
 
 Both pictures are written by flow/top/drop_map.py from the voltage files of sign-off's ir check.
+
+Release build 4 (commit b4d8cdc), with trial C's grid built by the flow and routed, gave 1.056% (7.39 mV) on VDD at SRAM 2 and 0.944% on VSS at SRAM 1 in sign-off's IR check, against 2.2%. Drop map of that run (``python3 flow/top/drop_map.py --ir build/signoff/ssbic/ir``), same scale:
+
+.. image:: top_drop_map_release4.png
