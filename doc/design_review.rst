@@ -71,7 +71,7 @@ The plan was reviewed before design work against the requirements, by working co
      - Output hold to the demapper: the port check counts from the block's mean insertion with a minimum output delay of 0, while the demapper is clocked at 590 ps. Output registers at 450 ps insertion change the port before the demapper's edge.
      - high
      - The output registers' insertion plus their minimum clock-to-output must exceed 590 ps plus the 8 ps hold uncertainty and the demapper's hold time, at both corners (Clock). The input side is held to the front end's clock in the same way.
-     - Flat timing script (flow/checks/flat_timing.py) with the outside clock of flow/checks/flat_timing.sdc. On release build 2 output hold missed by 82.4 ps (SS) and 69.7 ps (FF) and input setup by 126.4 ps (SS). With clock roots of their own for the port registers (run top-5), release build 3 passes: input setup +4.9 ps (SS), output hold +43.3 ps (SS) and +2.3 ps (FF) (runs/release.rst). Release build 4 misses input setup by 30.4 ps (SS), with output hold +49.0 ps (SS) and +6.1 ps (FF); the input copies of SRAMs 2 and 3 sat up to 340 um from the pins, and commit 3ea8b9d holds port registers near them (judged at the tree stage only; listed open in the README).
+     - Flat timing script (flow/checks/flat_timing.py) with the outside clock of flow/checks/flat_timing.sdc. On release build 2 output hold missed by 82.4 ps (SS) and 69.7 ps (FF) and input setup by 126.4 ps (SS). With clock roots of their own for the port registers (run top-5), release build 3 passes: input setup +4.9 ps (SS), output hold +43.3 ps (SS) and +2.3 ps (FF) (runs/release.rst). Release build 4 misses input setup by 30.4 ps (SS), with output hold +49.0 ps (SS) and +6.1 ps (FF); the input copies of SRAMs 2 and 3 sat up to 340 um from the pins, and commit 3ea8b9d holds port registers near them (judged at global route only, input setup +22.8 ps there; listed open in the README).
    * - S2
      - The top's IR analysis had no stated load for the sixteen tiles, so the mesh could pass with only the top's cells and the SRAMs drawing current.
      - high

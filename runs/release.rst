@@ -150,6 +150,6 @@ The ECO stage (runs/excerpts/release4_eco.txt) ran under make for the first time
 
 ``make flat-timing`` on this build (runs/excerpts/release4_flat_timing.txt) gave FLAT TIMING FAIL: setup -5.9 ps at ``out_data[243]`` and input setup against the front end's clock -30.4 ps at ``g_ram[3].u_ram.write_data[11]_reg/D``; hold at FF +4.1 ps, skew 92.5 ps, output hold +49.0 ps (SS) and +6.1 ps (FF). ``make check-tile``, ``make check-top`` and ``make check-views`` were not run on this build, and neither was ``signoff run --release`` at the top, since the top does not sign off.
 
-Cause of both port misses: the placer put the input register copies of SRAMs 2 and 3 at those memories, up to 340 um from the in_* pins, and the output registers of columns 0 to 3 up to 330 um from the out_* pins, so both port paths carry that wire. The delay matching then held the output roots late (the port skew miss). Already at this build's global route, input setup against the front end's clock was -62.4 ps and output setup -28.9 ps. Commit 3ea8b9d holds input registers west of 175 um and output registers east of 200 um and places the rest again around them. A run of that change from this build's scan database reached the tree stage: setup +63.2 ps (this build +7.3), input setup +30.5 ps (-17.0), output setup +214.1 ps (+160.2), output hold at FF +12.3 ps (+12.5). Its global route did not finish and it was not routed; the next release build is to judge it.
+Cause of both port misses: the placer put the input register copies of SRAMs 2 and 3 at those memories, up to 340 um from the in_* pins, and the output registers of columns 0 to 3 up to 330 um from the out_* pins, so both port paths carry that wire. The delay matching then held the output roots late (the port skew miss). Already at this build's global route, input setup against the front end's clock was -62.4 ps and output setup -28.9 ps. Commit 3ea8b9d holds input registers west of 175 um and output registers east of 200 um and places the rest again around them. A run of that change from this build's scan database reached the tree stage: setup +63.2 ps (this build +7.3), input setup +30.5 ps (-17.0), output setup +214.1 ps (+160.2), output hold at FF +12.3 ps (+12.5). At its global route (run top-7): setup +17.8 ps at SS (this build -28.9 ps), hold +12.0 ps at FF, no overflow, and against the outside clock input setup +22.8 ps (this build -62.4 ps), output setup +179.2 ps, output hold +15.6 ps at FF. It was not routed; the next release build is to judge it.
 
 The picture runs/top_routed.png is of this build; excerpts are in runs/excerpts/ (``release4_*``).

@@ -190,13 +190,13 @@ Each row is one run of the flow. Slack is at the slow corner (SS, 0.63 V, 100 C)
      - top 29,412 placed cells, 4,094 um2; IR 1.056%
    * - top-7
      - 3ea8b9d
-     - tree stage, from release-4's scan database, port registers held near their ports
-     - +63.2 (tree)
+     - global route, from release-4's scan database, port registers held near their ports
+     - +17.8
      - 0
-     - +10.7 (FF, tree)
-     - not reached
+     - +12.0 (FF)
+     - 0
      -
-     - input setup +30.5, output setup +214.1 against the outside clock
+     - input setup +22.8, output setup +179.2, output hold +15.6 (FF) against the outside clock; 10 slew pins
 
 The placed tile runs time register to register with a quick clock tree built in the report session. The top runs use an ideal clock and the tile's slow-corner view from its placed database, so they are estimates until the top is built on the routed tile's views. Run tile-5 gives the sign-off figures: setup at SS, hold at FF.
 
