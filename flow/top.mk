@@ -206,7 +206,7 @@ $(eval $(call tile_tree_view,ff,$(FAST_LIBS)))
 
 # The back-end stages of the top run on a pinned thread count, because repair
 # and detailed routing do not give the same result on another.
-TOP_BACKEND_THREADS := 4
+TOP_BACKEND_THREADS := 8
 RUN_TOP_BACKEND := $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_BACKEND_THREADS)
 TOP_SLOW_LIBS = $(SLOW_LIBS) $(SRAM_LIB) $(TOP_TILE_SLOW_LIB)
 TOP_FAST_LIBS = $(FAST_LIBS) $(SRAM_LIB) $(TOP_TILE_FAST_LIB)
