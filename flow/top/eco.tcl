@@ -167,12 +167,21 @@ proc destroy_wire {net} {
 # extracted parasitics and the nets that the resizer changes are estimated
 # from placement. Without that estimate the resizer took their wires as free
 # and buffered long nets with BUFx2, which cost an output path 16 ps.
-source $::env(FLOW_DIR)/common/timing_setup.tcl
-set_propagated_clock [all_clocks]
+# The constraints are read after the parasitics, as in the sessions that
+# report before and after the ECO: the port budgets count from the mean clock
+# arrival measured when the SDC is read, and read ahead of the SPEF they
+# counted from an arrival without the clock wires. The routed database then
+# read 14 ps worse in hold at FF (-18.8 against -4.8 ps) and 18 ps worse in
+# setup at SS (+3.8 against +22.2 ps), and hold repair put 373 buffers on the
+# input registers, which the incremental route could not finish.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF)
 }
+source $::env(FLOW_DIR)/common/timing_setup.tcl
+set_propagated_clock [all_clocks]
 set setup_before [slack_ps slow max worst]
 set hold_before [expr {min([slack_ps slow min worst], [slack_ps fast min worst])}]
 puts [format "eco: setup wns %.1f ps, hold wns %.1f ps before the edits" $setup_before $hold_before]
