@@ -26,8 +26,17 @@ TOP_ECO_ENV = SDC=$(TOP_FUNC_SDC) REPORTS_DIR=$(TOP_DIR)/reports \
 $(TOP_ECO_ODB): $(TOP_DIR)/stamps/eco $(CORNER_LIBS)
 	$(TOP_ECO_ENV) ECO_STEP=before INPUT=$(TOP_DETAIL_ROUTE_ODB) SPEF=$(TOP_DIR)/5_3_eco_before.spef \
 	  $(RUN_TOP_BACKEND) -log $(TOP_DIR)/logs/5_3_eco_before.log flow/top/eco.tcl > /dev/null
-	$(TOP_ECO_ENV) ECO_STEP=edit INPUT=$(TOP_DETAIL_ROUTE_ODB) SPEF=$(TOP_DIR)/5_3_eco_before.spef OUTPUT=$@.part \
-	  $(RUN_TOP_BACKEND) -log $(TOP_DIR)/logs/5_3_eco.log flow/top/eco.tcl > /dev/null
+	rm -f $(TOP_DIR)/5_3_eco_access.txt
+	@# A session that meets DRT-1231 exits with 3 and names the net in the
+	@# access file; the edits then run again from the routed database, at most
+	@# three sessions in all.
+	for session in 1 2 3; do \
+	  $(TOP_ECO_ENV) ECO_STEP=edit INPUT=$(TOP_DETAIL_ROUTE_ODB) SPEF=$(TOP_DIR)/5_3_eco_before.spef OUTPUT=$@.part \
+	    ACCESS_FILE=$(TOP_DIR)/5_3_eco_access.txt \
+	    $(RUN_TOP_BACKEND) -log $(TOP_DIR)/logs/5_3_eco_$$session.log flow/top/eco.tcl > /dev/null; \
+	  status=$$?; test $$status -eq 3 || exit $$status; \
+	  test $$session -lt 3 || { echo "eco: DRT-1231 in three sessions"; exit 1; }; \
+	done
 	$(TOP_ECO_ENV) ECO_STEP=after INPUT=$@.part SPEF=$(TOP_DIR)/5_3_eco_after.spef \
 	  $(RUN_TOP_BACKEND) -log $(TOP_DIR)/logs/5_3_eco_after.log flow/top/eco.tcl > /dev/null
 	@grep '^eco:' $(TOP_DIR)/logs/5_3_eco_after.log

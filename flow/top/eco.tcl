@@ -298,6 +298,24 @@ foreach name [dict keys $changed_nets] {
   }
   destroy_wire $net
 }
+
+# Nets whose pins had no access point in an earlier session of this stage
+# (DRT-1231) lose their wires here too, ahead of the incremental global route,
+# so that they get new guides and new pin access.
+set access_nets {}
+if {[file exists $::env(ACCESS_FILE)]} {
+  set channel [open $::env(ACCESS_FILE)]
+  set access_nets [lsort -unique [split [string trim [read $channel]] "\n"]]
+  close $channel
+}
+foreach name $access_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+    error "eco: net $name of $::env(ACCESS_FILE) is missing or not a signal net"
+  }
+  destroy_wire $net
+  puts "eco: wires of $name destroyed ahead of routing, after DRT-1231 in an earlier session"
+}
 puts "eco: [llength $changes] cells changed, [dict size $changed_nets] nets to route again"
 
 # incremental route
@@ -325,25 +343,29 @@ foreach rule [concat [$block getNonDefaultRules] [[$block getTech] getNonDefault
 set wires_before [wire_shapes]
 
 # DRT-1231 (a pin without an access point) can stop the router on nets that
-# the edits did not touch. Their wires are destroyed too, and the route is
-# run again on the guides that they keep.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
+# the edits did not touch. A second detailed_route in the same session then
+# stalled at hundreds of shorts, iteration after iteration (766 and 1,143 on
+# two runs), where one route of a similar change had converged in four
+# iterations. The nets of those pins are therefore written to ACCESS_FILE and
+# the session stops; make runs the edits again in a fresh session, which
+# destroys their wires ahead of the incremental global route.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 3} {
+  if {$message ne "DRT-1231" || ![llength $pins]} {
     error "eco: detailed route stopped with $message"
   }
+  set channel [open $::env(ACCESS_FILE) a]
   foreach {line pin} $pins {
     regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
     set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-    puts "eco: wires of [$net getName] destroyed after DRT-1231 on $pin"
-    destroy_wire $net
+    puts $channel [$net getName]
+    puts "eco: DRT-1231 on $pin, net [$net getName] written to $::env(ACCESS_FILE)"
   }
+  close $channel
+  exit 3
 }
 foreach {layer_rule spacing} $spacings {
   $layer_rule setSpacing $spacing
