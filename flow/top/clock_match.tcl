@@ -128,12 +128,18 @@ proc remove_delay {net} {
 # that, or the two limits chase each other.
 #
 # The port registers face the front end and the demapper, which are clocked
-# at 590 ps. Each group is matched like its column at least, and beyond that
-# made as late as the skew limit and its own functional port budget allow.
-# Its latest flop stays below a ceiling set above the earliest other flop of
-# either level, and a further buffer is added only while a whole step still
-# fits under the ceiling and in the functional slack that it spends (setup to
-# out_*, hold from in_*).
+# at 590 ps. Each group is matched like its column where it can be, and beyond
+# that made as late as the limits and its own functional port budget allow.
+# Its latest flop stays below a ceiling: the lower of the skew ceiling above
+# the earliest other flop of either level and the port ceiling above the mean
+# clock arrival of the top's registers (sign-off's port skew limit). A buffer
+# is added only while a whole step still fits under the ceiling, and, beyond
+# the column match, in the functional slack that it spends (setup to out_*,
+# hold from in_*). A group over the ceiling loses a
+# buffer, and so does one short of functional slack and late for its column.
+# Release build 5 made the output groups as late as the skew ceiling alone
+# allowed, and missed sign-off's port skew limit by 5.5 ps on 87 of 549 port
+# registers.
 proc match_round {tag} {
   lassign [tile_tree] tile_low tile_high tile_insertion
   set tolerance $::env(MATCH_TOLERANCE_PS)
@@ -162,7 +168,7 @@ proc match_round {tag} {
     incr column
   }
 
-  set ceiling [expr {$earliest + $::env(PORT_CEILING_PS)}]
+  set ceiling [expr {min($earliest + $::env(PORT_CEILING_PS), [mean_clock_arrival clk slow] + $::env(PORT_SKEW_PS))}]
   foreach root [port_roots] {
     lassign $root side column net
     set tile [column_tile_arrival $column]
@@ -173,10 +179,10 @@ proc match_round {tag} {
     set guard [port_guard $side [dict keys $flops]]
     set step $::env(PORT_STEP_PS)
     set action ""
-    if {$short >= $tolerance || ($ceiling - $latest >= $step && $guard >= $step)} {
+    if {$ceiling - $latest >= $step && ($short >= $tolerance || $guard >= $step)} {
       add_delay $net ${side}_$column $tag
       set action "buffer added"
-    } elseif {($latest > $ceiling || $guard < 0) && $short <= -2 * $tolerance && [remove_delay $net]} {
+    } elseif {($latest > $ceiling || ($guard < 0 && $short <= -2 * $tolerance)) && [remove_delay $net]} {
       set action "buffer removed"
     }
     puts [format "matching %s %s of column %d: %d flops %.1f to %.1f ps, %.1f ps short, ceiling %.1f ps, functional slack %.1f ps %s" \
