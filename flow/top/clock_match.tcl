@@ -135,8 +135,8 @@ proc remove_delay {net} {
 # clock arrival of the top's registers (sign-off's port skew limit). A buffer
 # is added only while a whole step still fits under the ceiling, and, beyond
 # the column match, in the functional slack that it spends (setup to out_*,
-# hold from in_*). A group over the ceiling loses a
-# buffer, and so does one short of functional slack and late for its column.
+# hold from in_*). A group over the ceiling loses a buffer, and so does one
+# short of functional slack and late for its column.
 # Release build 5 made the output groups as late as the skew ceiling alone
 # allowed, and missed sign-off's port skew limit by 5.5 ps on 87 of 549 port
 # registers.
