@@ -153,3 +153,47 @@ The ECO stage (runs/excerpts/release4_eco.txt) ran under make for the first time
 Cause of both port misses: the placer put the input register copies of SRAMs 2 and 3 at those memories, up to 340 um from the in_* pins, and the output registers of columns 0 to 3 up to 330 um from the out_* pins, so both port paths carry that wire. The delay matching then held the output roots late (the port skew miss). Already at this build's global route, input setup against the front end's clock was -62.4 ps and output setup -28.9 ps. Commit 3ea8b9d holds input registers west of 175 um and output registers east of 200 um and places the rest again around them. A run of that change from this build's scan database reached the tree stage: setup +63.2 ps (this build +7.3), input setup +30.5 ps (-17.0), output setup +214.1 ps (+160.2), output hold at FF +12.3 ps (+12.5). At its global route (run top-7): setup +17.8 ps at SS (this build -28.9 ps), hold +12.0 ps at FF, no overflow, and against the outside clock input setup +22.8 ps (this build -62.4 ps), output setup +179.2 ps, output hold +15.6 ps at FF. It was not routed; the next release build is to judge it.
 
 The picture runs/top_routed.png is of this build; excerpts are in runs/excerpts/ (``release4_*``).
+
+Release build 5
+---------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 6aebf18, started 16:35 (UTC, 23 December). The ECO stage failed twice on this build (below); its script was fixed in commits 854614f and 2c00909, and the build was continued in the same folder at 2c00909 with ``make signoff-top SIGNOFF_FLAGS=--record`` and ``make tile-views top-views``. The content stamps reran the ECO stage and everything after it, and nothing before it: no input of an earlier stage differs between the two commits. This is therefore not a build of one commit from a fresh clone, and release 1.0 is not cut from it.
+
+Stage times (from the databases' times): tile synthesis to routed tile 16:35 to 16:58; tile sign-off to 17:13; top synthesis 16:59, floorplan and grid 17:01, scan 17:14, placement 17:41, clock tree 17:46, global route 17:58, detailed route 19:01 (63 minutes on 8 threads), ECO stage at 2c00909 20:12 to 20:38, final 20:40, top sign-off 20:42 to 21:25 (drc 43 minutes), views to 21:29.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - ``signoff run signoff/ssbic_tile.toml`` (commit 6aebf18)
+     - SIGNOFF PASS ssbic_tile: 27 passed, with the figures of builds 3 and 4 (setup +39.4 ps, hold +8.0 ps, 10.19 mW)
+   * - ``signoff run signoff/ssbic_tile.toml --release`` (own --out)
+     - SIGNOFF PASS ssbic_tile: 28 passed
+   * - ``signoff run signoff/ssbic.toml`` (at 2c00909)
+     - SIGNOFF FAIL ssbic (not signed off): 26 passed; failed: routing, slack; open: clocks
+   * - ``make flat-timing``
+     - FLAT TIMING FAIL: skew over the flops of both levels 105.0 ps against 100 (``out_data[62]_reg/CLK`` at 519.9 ps, ``delayed_sample[98]_reg/CLK`` at 414.9 ps); setup +19.3 ps (SS), hold +1.9 ps (FF), insertion 414.9 to 519.9 ps (SS); against the front end's and demapper's clock: input setup +61.4 ps (SS), output hold +57.1 ps (SS) and +1.3 ps (FF)
+   * - ``make check-tile``
+     - Vt mix 4.2% SLVT of 25,149 cells, broadcast fanout 21 (tap registers 17), scan shift of both chains: pass
+   * - ``make check-top``
+     - Vt mix 3.1% SLVT of 28,756 cells, broadcast fanout 23, scan shift of the four top chains: pass
+   * - ``make check-views``
+     - VIEWS PASS for ``ssbic_tile`` and ``ssbic``; the top's Liberty port timing agrees with flat timing within 6 ps at SS and FF
+   * - ``signoff run signoff/ssbic.toml --release``
+     - not run, since the top does not sign off
+
+The top's three failing items:
+
+- ``slack``: only because the pending row ``output_setup/func/SS`` has nothing left under it. Output setup, -3.9 ps in release build 4, passes: the worst setup path of the clk group is now the output ``out_data[254]`` at +23.4 ps. Top setup +23.4 ps (SS), hold +4.4 ps (FF).
+- ``clocks``: port skew 49.95 ps against 44.45 ps at ``out_data[62]_reg/CLK`` (489.5 ps against a mean of 439.5 ps), 87 of 549 port registers over (release build 4: 46.8 ps, 34 over). The flat skew miss above has the same cause: the delay matching of the clock tree stage makes port register roots as late as a ceiling of 97 ps above the earliest flop allows, and puts five delay buffers ahead of the output root of column 3 (runs/excerpts/release5_top_setup.txt). Commit f8877c8 caps the port roots at the mean clock arrival plus the port skew limit; see run top-8.
+- ``routing``: one M6 spacing marker between the trunk net ``clk_half_0_clk`` and ``net33387``, a buffer that the ECO stage inserted, at (42.618, 153.776) um. The ECO's router reported no violation; the cause is not yet analysed.
+
+Closed on this build: input setup against the front end's clock, -30.4 ps in release build 4, is +61.4 ps, and the output setup miss is gone; port registers near their pins (commit 3ea8b9d) did that. Static IR drop of the top 1.042% (VDD, at SRAM 2) and 0.944% (VSS, at SRAM 1) against 2.2% (runs/top_drop_map_release5.png). DRC passed on the 255 windows drawn. Power on the workload 226.3 mW. Mutants: the one survivor of release build 4 (symbol valid of position 8 stuck at 1), for which tests/mutants/run.py holds a proof that no output changes.
+
+ECO stage. The routed top read setup +22.2 ps (SS), hold -4.8 ps (FF) and 22 slew violations (SS). At 6aebf18 the edit session read the constraints ahead of the extracted parasitics, so its port budgets counted from a mean clock arrival without clock wires: it saw hold -18.8 ps and setup +3.8 ps, put 373 hold buffers on the input registers, and its detailed route stalled at 1,143 violations. With the constraints read after the SPEF (854614f) the session saw the routed figures and changed 128 cells; the router then stopped with DRT-1231 (no access point on ``delayed_sample[69]_reg/SE``, a flop that no edit had touched), and the second detailed route of the same session stalled at 766 violations. Since 2c00909 the session writes that pin's net to a file and stops, and make runs the edits again in a fresh session that unroutes the net ahead of the incremental global route. That session routed to 0 violations in four iterations. Result (runs/excerpts/release5_eco.txt): slew violations 22 to 0 (SS) and 2 to 0 (FF), setup +22.2 to +22.0 ps (SS), hold -4.8 to +5.0 ps (FF), 128 cells (53 hold buffers, 74 slew buffers, 1 resize).
+
+Detailed routing on 8 threads gave a database of the same size and the same extracted figures as a route of the same global-route database on 4 threads in the development build (112 minutes).
+
+The sign-off counts 17,933 synthesized cells at the top in release builds 4 and 5, where release build 3 recorded 17,942; the cause is not yet traced. runs/signoff.csv was not recorded from this build, as the top does not sign off. The picture runs/top_routed.png is of this build; excerpts are in runs/excerpts/ (``release5_*``).

@@ -197,6 +197,24 @@ Each row is one run of the flow. Slack is at the slow corner (SS, 0.63 V, 100 C)
      - 0
      -
      - input setup +22.8, output setup +179.2, output hold +15.6 (FF) against the outside clock; 10 slew pins
+   * - release-5
+     - 6aebf18, ECO stage and after at 2c00909
+     - both levels to GDS with the ECO stage; tile signed off, top fails on port skew and one M6 spacing marker
+     - +23.4 (top)
+     - 0
+     - +4.4 (top, FF)
+     - none
+     - 1 (top)
+     - top 28,756 placed cells, 4,061 um2; IR 1.042%; flat skew 105.0
+   * - top-8
+     - f8877c8
+     - global route, from top-7's placed database (release-5 placed alike), port roots capped at the mean clock arrival plus the port skew limit
+     - +38.9
+     - 0
+     - +12.0 (FF)
+     - 0
+     -
+     - port registers 412.5 to 443.6 ps against a mean of 406.4 ps (release-5 at global route: up to 482.8 against 412.0); input setup +19.2, output setup +226.2, output hold +12.3 (FF) against the outside clock
 
 The placed tile runs time register to register with a quick clock tree built in the report session. The top runs use an ideal clock and the tile's slow-corner view from its placed database, so they are estimates until the top is built on the routed tile's views. Run tile-5 gives the sign-off figures: setup at SS, hold at FF.
 

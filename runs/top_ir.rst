@@ -51,3 +51,7 @@ Both pictures are written by flow/top/drop_map.py from the voltage files of sign
 Release build 4 (commit b4d8cdc), with trial C's grid built by the flow and routed, gave 1.056% (7.39 mV) on VDD at SRAM 2 and 0.944% on VSS at SRAM 1 in sign-off's IR check, against 2.2%. Drop map of that run (``python3 flow/top/drop_map.py --ir build/signoff/ssbic/ir``), same scale:
 
 .. image:: top_drop_map_release4.png
+
+Release build 5 (fresh clone of 6aebf18, ECO stage and after at 2c00909) gave 1.042% on VDD at SRAM 2 and 0.944% on VSS at SRAM 1; the next worst points are SRAM 3 (0.895%) and SRAM 0 (0.869%) on VDD. Drop map, same scale:
+
+.. image:: top_drop_map_release5.png
