@@ -330,13 +330,18 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 # spacing is therefore set to the layers' own for the route and put back after
 # it. The router still writes those nets again with the same shapes, but
 # without the taper at their pins.
+# The layer's own spacing is the one for the rule's width: the trunk's rule
+# is 160 nm wide on M6 and M7, where the layer wants 72 nm beside it. Set to
+# the layer's least spacing (32 nm), it let the router put an ECO wire 32 nm
+# from the trunk in release build 5, which sign-off's routing check found. A
+# rule whose spacing is 0 already takes the layer's own and is left alone.
 set spacings {}
 foreach rule [concat [$block getNonDefaultRules] [[$block getTech] getNonDefaultRules]] {
   foreach layer [[$block getTech] getLayers] {
     set layer_rule [$rule getLayerRule $layer]
-    if {$layer_rule ne "NULL"} {
+    if {$layer_rule ne "NULL" && [$layer_rule getSpacing] != 0} {
       lappend spacings $layer_rule [$layer_rule getSpacing]
-      $layer_rule setSpacing [$layer getSpacing]
+      $layer_rule setSpacing [$layer getSpacing [$layer_rule getWidth]]
     }
   }
 }
