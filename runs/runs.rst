@@ -208,7 +208,7 @@ Each row is one run of the flow. Slack is at the slow corner (SS, 0.63 V, 100 C)
      - top 28,756 placed cells, 4,061 um2; IR 1.042%; flat skew 105.0
    * - top-8
      - f8877c8
-     - global route, from top-7's placed database (release-5 placed alike), port roots capped at the mean clock arrival plus the port skew limit
+     - global route, from top-7's placed database (release-5 placed alike), port roots capped at the mean clock arrival plus the port skew limit; run on 4 threads and again on the pinned 8, with the same result
      - +38.9
      - 0
      - +12.0 (FF)
