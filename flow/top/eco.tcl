@@ -330,19 +330,13 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 # spacing is therefore set to the layers' own for the route and put back after
 # it. The router still writes those nets again with the same shapes, but
 # without the taper at their pins.
-# The layer's own spacing is the one for the rule's width: the trunk's rule
-# is 160 nm wide on M6 and M7, where the layer wants 72 nm beside it. With
-# its spacing at the layer's least (32 nm), or at 0 as the trunk stage leaves
-# it, the router put an ECO wire 32 nm from the trunk (release build 5, and
-# the same route again with the rule left at 0), which sign-off's routing
-# check found. Every rule is therefore given the spacing for its width.
 set spacings {}
 foreach rule [concat [$block getNonDefaultRules] [[$block getTech] getNonDefaultRules]] {
   foreach layer [[$block getTech] getLayers] {
     set layer_rule [$rule getLayerRule $layer]
     if {$layer_rule ne "NULL"} {
       lappend spacings $layer_rule [$layer_rule getSpacing]
-      $layer_rule setSpacing [$layer getSpacing [$layer_rule getWidth]]
+      $layer_rule setSpacing [$layer getSpacing]
     }
   }
 }
