@@ -188,7 +188,7 @@ The top's three failing items:
 
 - ``slack``: only because the pending row ``output_setup/func/SS`` has nothing left under it. Output setup, -3.9 ps in release build 4, passes: the worst setup path of the clk group is now the output ``out_data[254]`` at +23.4 ps. Top setup +23.4 ps (SS), hold +4.4 ps (FF).
 - ``clocks``: port skew 49.95 ps against 44.45 ps at ``out_data[62]_reg/CLK`` (489.5 ps against a mean of 439.5 ps), 87 of 549 port registers over (release build 4: 46.8 ps, 34 over). The flat skew miss above has the same cause: the delay matching of the clock tree stage makes port register roots as late as a ceiling of 97 ps above the earliest flop allows, and puts five delay buffers ahead of the output root of column 3 (runs/excerpts/release5_top_setup.txt). Commit f8877c8 caps the port roots at the mean clock arrival plus the port skew limit; see run top-8.
-- ``routing``: one M6 spacing marker between the trunk net ``clk_half_0_clk`` and ``net33387``, a buffer that the ECO stage inserted, at (42.618, 153.776) um. The ECO's router put that M6 wire 32 nm from the trunk's 160 nm wire (y 153.600 to 153.760 um against 153.792 um), where the layer's spacing table wants 72 nm, and reported no violation. The ECO sets the non-default rules' spacing for its route; run again on this build's routed database with the trunk's rule left at 0 (commit 2bc4a0a), it drew the same route and sign-off's routing check (``--only routing``, own --out) found the same marker. Commit 2ecfd3c gives every rule the spacing for its width during the route.
+- ``routing``: one M6 spacing marker between the trunk net ``clk_half_0_clk`` and ``net33387``, a buffer that the ECO stage inserted, at (42.618, 153.776) um. The ECO's router put that M6 wire 32 nm from the trunk's 160 nm wire (y 153.600 to 153.760 um against 153.792 um), where the layer's spacing table wants 72 nm, and reported no violation. The ECO sets the non-default rules' spacing for its route; run again on this build's routed database with the trunk's rule left at 0 (commit 2bc4a0a), it drew the same route and sign-off's routing check (``--only routing``, own --out) found the same marker. Set to the 72 nm of its width (commit 2ecfd3c), the rule again gave the same route (the ECO's database shows the same M6 shapes). Both changes were taken out (commit 36d4d30).
 
 Closed on this build: input setup against the front end's clock, -30.4 ps in release build 4, is +61.4 ps, and the output setup miss is gone; port registers near their pins (commit 3ea8b9d) did that. Static IR drop of the top 1.042% (VDD, at SRAM 2) and 0.944% (VSS, at SRAM 1) against 2.2% (runs/top_drop_map_release5.png). DRC passed on the 255 windows drawn. Power on the workload 226.3 mW. Mutants: the one survivor of release build 4 (symbol valid of position 8 stuck at 1), for which tests/mutants/run.py holds a proof that no output changes.
 
