@@ -215,6 +215,15 @@ Each row is one run of the flow. Slack is at the slow corner (SS, 0.63 V, 100 C)
      - 0
      -
      - port registers 412.5 to 443.6 ps against a mean of 406.4 ps (release-5 at global route: up to 482.8 against 412.0); input setup +19.2, output setup +226.2, output hold +12.3 (FF) against the outside clock
+   * - top-8, routed
+     - f8877c8
+     - detailed route of top-8 on 8 threads, extracted, before the ECO stage (flow reports, not sign-off)
+     - +62.9
+     - 0
+     - +2.0 (FF)
+     -
+     -
+     - port registers to 47.4 ps after the mean clock arrival (inputs; outputs to 30.2), over the 44.45 ps limit; against the outside clock input setup +39.5, output hold -3.0 (FF); 21 slew pins
 
 The placed tile runs time register to register with a quick clock tree built in the report session. The top runs use an ideal clock and the tile's slow-corner view from its placed database, so they are estimates until the top is built on the routed tile's views. Run tile-5 gives the sign-off figures: setup at SS, hold at FF.
 
