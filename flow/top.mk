@@ -250,7 +250,9 @@ TOP_PORT_STEP_PS := 30
 # (44.45 ps) of the mean clock arrival of the top's registers. The port roots
 # stay under that mean plus the limit at the slow corner at the tree stage:
 # from global route to the routed layout of release build 5, the mean rose
-# 27.5 ps and the latest output register 6.7 ps, which leaves that margin.
+# 27.5 ps and the latest output register 6.7 ps. The routed run top-8 moved
+# its input registers the other way, to 47.4 ps after the mean, so this value
+# still lacks a margin for the route.
 TOP_PORT_SKEW_PS := 44
 TOP_SETUP_MARGIN := 5
 TOP_HOLD_MARGIN := 12
