@@ -250,10 +250,11 @@ TOP_PORT_STEP_PS := 30
 # (44.45 ps) of the mean clock arrival of the top's registers. The port roots
 # stay under that mean plus the limit at the slow corner at the tree stage:
 # from global route to the routed layout of release build 5, the mean rose
-# 27.5 ps and the latest output register 6.7 ps. The routed run top-8 moved
-# its input registers the other way, to 47.4 ps after the mean, so this value
-# still lacks a margin for the route.
-TOP_PORT_SKEW_PS := 44
+# 27.5 ps and the latest output register 6.7 ps. Run top-8, with the roots
+# held under the mean plus 44 ps, had its input registers at most 37.2 ps
+# after the mean at global route and 47.4 ps after it once routed: the route
+# added 10.2 ps. The roots are therefore held 12 ps under the limit.
+TOP_PORT_SKEW_PS := 32
 TOP_SETUP_MARGIN := 5
 TOP_HOLD_MARGIN := 12
 TOP_REPAIR_SETTINGS = $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(PLACE_DONT_USE) $(TOP_SIGNAL_LAYERS) $(TOP_TREE_CLOCK_LAYERS) \

@@ -53,6 +53,36 @@ proc report_eco {file title} {
   }
 }
 
+# The demapper captures the out_* ports on its own clock, 590 ps after the
+# edge at clk at the slow corner and, at the fast corner, that latency scaled
+# by the ratio of the top's mean clock arrivals, as the flat timing check
+# states it. The SDC's budgets count from the mean clock arrival, which at the
+# fast corner lies about 100 ps before that clock, so hold repair on the SDC
+# alone does not see the output paths' hold against it: run top-8's routed
+# database read -3.0 ps there before its ECO. A clock of that latency with a
+# hold-only output delay of 0 puts the check into the session. It sets no
+# setup check, and at the slow corner it is looser than the demapper's own
+# clock, where flat timing read +57 ps in release build 5.
+proc demapper_hold_clock {} {
+  set latency [expr {590.0 * [mean_clock_arrival clk fast] / [mean_clock_arrival clk slow]}]
+  if {!($latency > 0)} {
+    error "eco: no mean clock arrival for the demapper's clock"
+  }
+  create_clock -name demapper_hold -period [get_property [get_clocks clk] period]
+  set_clock_latency $latency [get_clocks demapper_hold]
+  set_clock_uncertainty -hold 8 [get_clocks demapper_hold]
+  set_output_delay -add_delay -clock demapper_hold -min 0 [get_ports {out_valid out_type out_data*}]
+  return $latency
+}
+
+proc demapper_hold_ps {} {
+  set paths [find_timing_paths -to [get_clocks demapper_hold] -path_delay min -scenes fast -group_path_count 1]
+  if {![llength $paths]} {
+    error "eco: no output path to the demapper's clock at the fast corner"
+  }
+  return [expr {[tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]}]
+}
+
 # setup and hold wns and slew violations of each corner, from a report above
 proc read_figures {file} {
   set channel [open $file]
@@ -83,6 +113,10 @@ if {$step in {before after}} {
   source $::env(FLOW_DIR)/common/timing_setup.tcl
   set_propagated_clock [all_clocks]
   report_eco $reports/eco_$step.txt "routed, extracted, $step the ECO"
+  set latency [demapper_hold_clock]
+  set channel [open $reports/eco_$step.txt a]
+  puts $channel [format "\nfast  output hold against the demapper's clock (%.1f ps): wns %.1f ps" $latency [demapper_hold_ps]]
+  close $channel
 
   if {$step eq "after"} {
     set before [read_figures $reports/eco_before.txt]
@@ -96,7 +130,17 @@ if {$step in {before after}} {
     set slacks [lmap {corner name} {slow setup fast setup slow hold fast hold} {
       format "%s %s %.1f to %.1f" $corner $name [dict get $before $corner $name] [dict get $after $corner $name]
     }]
-    puts "eco: $changes cells changed, slew violations [join $slews {, }], wns [join $slacks {, }] ps"
+    set outputs [lmap file [list $reports/eco_before.txt $reports/eco_after.txt] {
+      set channel [open $file]
+      set text [read $channel]
+      close $channel
+      if {![regexp -line {^fast\s+output hold against the demapper's clock \(\S+ ps\): wns (\S+) ps$} $text -> wns]} {
+        error "eco: no output hold against the demapper's clock in $file"
+      }
+      set wns
+    }]
+    puts "eco: $changes cells changed, slew violations [join $slews {, }], wns [join $slacks {, }] ps,\
+      output hold against the demapper's clock at the fast corner [format {%.1f to %.1f} {*}$outputs] ps"
   }
   exit
 }
@@ -182,6 +226,9 @@ foreach corner {slow fast} {
 }
 source $::env(FLOW_DIR)/common/timing_setup.tcl
 set_propagated_clock [all_clocks]
+set latency [demapper_hold_clock]
+puts [format "eco: output hold against the demapper's clock (%.1f ps at the fast corner) %.1f ps before the edits" \
+  $latency [demapper_hold_ps]]
 set setup_before [slack_ps slow max worst]
 set hold_before [expr {min([slack_ps slow min worst], [slack_ps fast min worst])}]
 puts [format "eco: setup wns %.1f ps, hold wns %.1f ps before the edits" $setup_before $hold_before]
@@ -223,8 +270,8 @@ if {min([slack_ps slow min worst], [slack_ps fast min worst]) < $hold_target} {
 foreach net $untouched {
   $net setDoNotTouch 0
 }
-puts [format "eco: setup wns %.1f ps, hold wns %.1f ps after the edits, estimated" [slack_ps slow max worst] \
-  [expr {min([slack_ps slow min worst], [slack_ps fast min worst])}]]
+puts [format "eco: setup wns %.1f ps, hold wns %.1f ps after the edits, estimated; output hold against the demapper's clock %.1f ps" \
+  [slack_ps slow max worst] [expr {min([slack_ps slow min worst], [slack_ps fast min worst])}] [demapper_hold_ps]]
 
 # legal places for new and resized cells
 # Every other placed cell is LOCKED while the legalizer runs, so that only
