@@ -122,11 +122,10 @@ report_insertion $reports/cts_clock_before_repair.txt
 # The ports are also repaired against the front end's and the demapper's own
 # clock, as in the global route stage.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
-outside_clock slow
+front_end_setup 1
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
-set_false_path -hold -to [get_clocks outside]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
-unset_path_exceptions -hold -to [get_clocks outside]
+front_end_setup 0
 outside_clock fast
 set_false_path -hold -from [get_clocks outside]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose

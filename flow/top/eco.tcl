@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/top/open_corners.tcl
 source $::env(FLOW_DIR)/top/reports.tcl
+source $::env(FLOW_DIR)/top/port_check.tcl
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 set step $::env(ECO_STEP)
@@ -83,6 +84,15 @@ proc demapper_hold_ps {} {
   return [expr {[tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]}]
 }
 
+proc front_end_setup_ps {} {
+  set paths [find_timing_paths -from [get_ports {in_valid in_type in_data*}] -path_delay max -scenes slow \
+    -group_path_count 1]
+  if {![llength $paths]} {
+    error "eco: no input path at the slow corner"
+  }
+  return [expr {[tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]}]
+}
+
 # setup and hold wns and slew violations of each corner, from a report above
 proc read_figures {file} {
   set channel [open $file]
@@ -114,8 +124,11 @@ if {$step in {before after}} {
   set_propagated_clock [all_clocks]
   report_eco $reports/eco_$step.txt "routed, extracted, $step the ECO"
   set latency [demapper_hold_clock]
+  set budget [front_end_setup 1]
   set channel [open $reports/eco_$step.txt a]
   puts $channel [format "\nfast  output hold against the demapper's clock (%.1f ps): wns %.1f ps" $latency [demapper_hold_ps]]
+  puts $channel [format "slow  input setup against the front end's clock (budget %.1f ps): wns %.1f ps" $budget \
+    [front_end_setup_ps]]
   close $channel
 
   if {$step eq "after"} {
@@ -130,17 +143,21 @@ if {$step in {before after}} {
     set slacks [lmap {corner name} {slow setup fast setup slow hold fast hold} {
       format "%s %s %.1f to %.1f" $corner $name [dict get $before $corner $name] [dict get $after $corner $name]
     }]
-    set outputs [lmap file [list $reports/eco_before.txt $reports/eco_after.txt] {
+    set ports {}
+    foreach file [list $reports/eco_before.txt $reports/eco_after.txt] {
       set channel [open $file]
       set text [read $channel]
       close $channel
-      if {![regexp -line {^fast\s+output hold against the demapper's clock \(\S+ ps\): wns (\S+) ps$} $text -> wns]} {
-        error "eco: no output hold against the demapper's clock in $file"
+      if {![regexp -line {^fast\s+output hold against the demapper's clock \(\S+ ps\): wns (\S+) ps$} $text -> hold]
+          || ![regexp -line {^slow\s+input setup against the front end's clock \(budget \S+ ps\): wns (\S+) ps$} $text -> setup]} {
+        error "eco: no port figures against the outside clocks in $file"
       }
-      set wns
-    }]
+      lappend ports $hold $setup
+    }
+    lassign $ports hold_before setup_before hold_after setup_after
     puts "eco: $changes cells changed, slew violations [join $slews {, }], wns [join $slacks {, }] ps,\
-      output hold against the demapper's clock at the fast corner [format {%.1f to %.1f} {*}$outputs] ps"
+      output hold against the demapper's clock at the fast corner [format {%.1f to %.1f} $hold_before $hold_after] ps,\
+      input setup against the front end's clock at the slow corner [format {%.1f to %.1f} $setup_before $setup_after] ps"
   }
   exit
 }
@@ -200,6 +217,30 @@ proc wire_shapes {} {
   return $nets
 }
 
+# vias and points of a wire, which a wire rewritten at another width keeps
+proc wire_outline {wire} {
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set piece [odb::new_dbWirePathShape]
+  set vias {}
+  set points {}
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    set point [odb::dbWirePath_point_get $path]
+    dict set points [list [[odb::dbWirePath_layer_get $path] getName] [$point getX] [$point getY]] 1
+    while {[$iterator getNextShape $piece]} {
+      set shape [odb::dbWirePathShape_shape_get $piece]
+      set point [odb::dbWirePathShape_point_get $piece]
+      if {[$shape isVia]} {
+        dict set vias [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] 1
+      } else {
+        dict set points [list [[odb::dbWirePathShape_layer_get $piece] getName] [$point getX] [$point getY]] 1
+      }
+    }
+  }
+  return [list [lsort [dict keys $vias]] [dict keys $points]]
+}
+
 proc destroy_wire {net} {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -227,8 +268,9 @@ foreach corner {slow fast} {
 source $::env(FLOW_DIR)/common/timing_setup.tcl
 set_propagated_clock [all_clocks]
 set latency [demapper_hold_clock]
-puts [format "eco: output hold against the demapper's clock (%.1f ps at the fast corner) %.1f ps before the edits" \
-  $latency [demapper_hold_ps]]
+set budget [front_end_setup 1]
+puts [format "eco: output hold against the demapper's clock (%.1f ps at the fast corner) %.1f ps, input setup against\
+  the front end's clock (budget %.1f ps) %.1f ps before the edits" $latency [demapper_hold_ps] $budget [front_end_setup_ps]]
 set setup_before [slack_ps slow max worst]
 set hold_before [expr {min([slack_ps slow min worst], [slack_ps fast min worst])}]
 puts [format "eco: setup wns %.1f ps, hold wns %.1f ps before the edits" $setup_before $hold_before]
@@ -270,8 +312,9 @@ if {min([slack_ps slow min worst], [slack_ps fast min worst]) < $hold_target} {
 foreach net $untouched {
   $net setDoNotTouch 0
 }
-puts [format "eco: setup wns %.1f ps, hold wns %.1f ps after the edits, estimated; output hold against the demapper's clock %.1f ps" \
-  [slack_ps slow max worst] [expr {min([slack_ps slow min worst], [slack_ps fast min worst])}] [demapper_hold_ps]]
+puts [format "eco: setup wns %.1f ps, hold wns %.1f ps after the edits, estimated; output hold against the demapper's\
+  clock %.1f ps, input setup against the front end's clock %.1f ps" [slack_ps slow max worst] \
+  [expr {min([slack_ps slow min worst], [slack_ps fast min worst])}] [demapper_hold_ps] [front_end_setup_ps]]
 
 # legal places for new and resized cells
 # Every other placed cell is LOCKED while the legalizer runs, so that only
@@ -389,6 +432,22 @@ foreach rule [concat [$block getNonDefaultRules] [[$block getTech] getNonDefault
 }
 set wires_before [wire_shapes]
 
+# The router writes the trunk and root wires back without the taper at their
+# pins. In release build 5 it also drew an ECO wire 32 nm from a trunk wire
+# that the database then held at 160 nm, where the layer wants 72 nm, and
+# reported nothing, which fits a router that checked against the tapered
+# wire. Those wires are copied into wires of no net, which the router does
+# not read, and put back after the route wherever it kept their vias and
+# points.
+set saved_wires {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    dict set saved_wires [$net getName] [list $copy [wire_outline [$net getWire]]]
+  }
+}
+
 # DRT-1231 (a pin without an access point) can stop the router on nets that
 # the edits did not touch. A second detailed_route in the same session then
 # stalled at hundreds of shorts, iteration after iteration (766 and 1,143 on
@@ -417,6 +476,29 @@ if {$failed} {
 foreach {layer_rule spacing} $spacings {
   $layer_rule setSpacing $spacing
 }
+
+set restored 0
+dict for {name saved} $saved_wires {
+  lassign $saved copy outline
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} {
+    error "eco: the router left $name without a wire"
+  }
+  lassign $outline vias points
+  lassign [wire_outline [$net getWire]] new_vias new_points
+  set moved [lmap point $new_points {
+    if {$point in $points} continue
+    set point
+  }]
+  if {$new_vias ne $vias || [llength $moved]} {
+    puts "eco: the router moved the wire of $name ([llength $moved] new points); its new wire is kept"
+    odb::dbWire_destroy $copy
+    continue
+  }
+  $copy attach $net
+  incr restored
+}
+puts "eco: [dict size $saved_wires] wires of non-default rules kept, $restored of them put back as routed"
 
 # nets that the router took up beside the changed ones
 set rerouted {}

@@ -40,23 +40,19 @@ report_timing_summary $reports/global_route_timing_before_repair.txt "global rou
 # Repair on the routed parasitics, setup in functional mode and hold in both
 # modes. The ports are then repaired against the front end's and the
 # demapper's own clock, which the functional constraints place at the mean
-# arrival. One latency serves both corners in a session. Setup and the
-# functional hold are repaired with the slow corner's 590 ps, so that no hold
-# buffer eats the front end's setup. That latency makes the fast corner's
-# input setup about 230 ps too hard, so the functional setup is repaired
-# first, where those paths cannot take the repair's effort. Output hold is
-# repaired at the fast corner's latency, where the demapper's margin is
-# smallest. Input hold against that clock is left out, because the functional
-# minimum input delay from the earlier mean asks for more. The clock is then
-# taken out of the stage's reports.
+# arrival. Setup and the functional hold are repaired with the input budget
+# counted from the front end's clock, so that no hold buffer eats its setup.
+# Output hold is repaired with the outside clock at the fast corner's latency,
+# where the demapper's margin is smallest. Output setup and input hold against
+# that clock are left out, because the functional budgets from the mean ask
+# for more. The clock is then taken out of the stage's reports.
 repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
-outside_clock slow
+front_end_setup 1
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
-set_false_path -hold -to [get_clocks outside]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
-unset_path_exceptions -hold -to [get_clocks outside]
+front_end_setup 0
 outside_clock fast
 set_false_path -hold -from [get_clocks outside]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose

@@ -67,6 +67,24 @@ proc outside_clock {corner} {
   return [expr {590.0 * $scale}]
 }
 
+# For setup repair, the input ports' budget is counted from the front end's
+# clock at the slow corner, 590 ps after clk, instead of from the register
+# that the SDC's budgets count from, whose late arrival the budget then
+# replaces. One budget serves both corners, so at the fast corner it asks
+# about 60 ps more than flat timing does, which that corner has to spare. The
+# outside clock at its slow latency asked 230 ps more there, and the repair
+# then spent itself on those paths and left input setup at -5.6 ps at the
+# slow corner (release build 6, tree stage).
+proc front_end_setup {on} {
+  set reference [at_mean_arrival clk]
+  set budget 356.0
+  if {$on} {
+    set budget [expr {$budget + 590.0 - [get_property [lindex $reference end] arrival_max_rise]}]
+  }
+  set_input_delay {*}$reference -max $budget [get_ports {in_valid in_type in_data*}]
+  return $budget
+}
+
 proc report_ports {file} {
   lassign [port_registers] input_pins output_pins
   set port 1e9
