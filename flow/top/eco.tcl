@@ -217,30 +217,6 @@ proc wire_shapes {} {
   return $nets
 }
 
-# vias and points of a wire, which a wire rewritten at another width keeps
-proc wire_outline {wire} {
-  set iterator [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set piece [odb::new_dbWirePathShape]
-  set vias {}
-  set points {}
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    set point [odb::dbWirePath_point_get $path]
-    dict set points [list [[odb::dbWirePath_layer_get $path] getName] [$point getX] [$point getY]] 1
-    while {[$iterator getNextShape $piece]} {
-      set shape [odb::dbWirePathShape_shape_get $piece]
-      set point [odb::dbWirePathShape_point_get $piece]
-      if {[$shape isVia]} {
-        dict set vias [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] 1
-      } else {
-        dict set points [list [[odb::dbWirePathShape_layer_get $piece] getName] [$point getX] [$point getY]] 1
-      }
-    }
-  }
-  return [list [lsort [dict keys $vias]] [dict keys $points]]
-}
-
 proc destroy_wire {net} {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -418,8 +394,8 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 # them did not, and rips the clock nets up to mend them. Taken off the nets,
 # the rules made the router write those nets again at the default width. Their
 # spacing is therefore set to the layers' own for the route and put back after
-# it. The router still writes those nets again with the same shapes, but
-# without the taper at their pins.
+# it. The router then leaves their wires as they were: in release build 6
+# every shape of those nets came through the ECO unchanged.
 set spacings {}
 foreach rule [concat [$block getNonDefaultRules] [[$block getTech] getNonDefaultRules]] {
   foreach layer [[$block getTech] getLayers] {
@@ -431,22 +407,6 @@ foreach rule [concat [$block getNonDefaultRules] [[$block getTech] getNonDefault
   }
 }
 set wires_before [wire_shapes]
-
-# The router writes the trunk and root wires back without the taper at their
-# pins. In release build 5 it also drew an ECO wire 32 nm from a trunk wire
-# that the database then held at 160 nm, where the layer wants 72 nm, and
-# reported nothing, which fits a router that checked against the tapered
-# wire. Those wires are copied into wires of no net, which the router does
-# not read, and put back after the route wherever it kept their vias and
-# points.
-set saved_wires {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-    set copy [odb::dbWire_create $block]
-    $copy append [$net getWire]
-    dict set saved_wires [$net getName] [list $copy [wire_outline [$net getWire]]]
-  }
-}
 
 # DRT-1231 (a pin without an access point) can stop the router on nets that
 # the edits did not touch. A second detailed_route in the same session then
@@ -476,29 +436,6 @@ if {$failed} {
 foreach {layer_rule spacing} $spacings {
   $layer_rule setSpacing $spacing
 }
-
-set restored 0
-dict for {name saved} $saved_wires {
-  lassign $saved copy outline
-  set net [$block findNet $name]
-  if {[$net getWire] eq "NULL"} {
-    error "eco: the router left $name without a wire"
-  }
-  lassign $outline vias points
-  lassign [wire_outline [$net getWire]] new_vias new_points
-  set moved [lmap point $new_points {
-    if {$point in $points} continue
-    set point
-  }]
-  if {$new_vias ne $vias || [llength $moved]} {
-    puts "eco: the router moved the wire of $name ([llength $moved] new points); its new wire is kept"
-    odb::dbWire_destroy $copy
-    continue
-  }
-  $copy attach $net
-  incr restored
-}
-puts "eco: [dict size $saved_wires] wires of non-default rules kept, $restored of them put back as routed"
 
 # nets that the router took up beside the changed ones
 set rerouted {}
