@@ -224,6 +224,12 @@ TOP_DETAIL_ROUTE_ODB := $(TOP_DIR)/5_2_route.odb
 # M5 to M7 also kept the trunk on M6, but one such run left the tile pins at
 # 282 to 302 ps.
 TOP_TRUNK_BUFFER := BUFx12_ASAP7_75t_L
+# Routed, release build 6 had the tile clock pins of the west half at up to
+# 281.4 ps against the 280 ps budget (the east half at 266.4 ps): the detailed
+# route added 16 to 26 ps to the taps over the global route's estimate. The
+# column taps are the same buffer in its SLVT flavor, which has the same
+# footprint and pins.
+TOP_TAP_BUFFER := BUFx12_ASAP7_75t_SL
 TOP_TRUNK_STEP_UM := 200
 TOP_TRUNK_LAYERS := M6-M7
 TOP_TREE_CLOCK_LAYERS := $(TOP_TRUNK_LAYERS)
@@ -231,10 +237,10 @@ TOP_TREE_WIRE_LAYER := M6
 
 $(TOP_DIR)/stamps/trunk: $(TOP_PLACED_ODB)
 $(TOP_DIR)/stamps/trunk: STAGE_INPUTS = $(TOP_PLACED_ODB) flow/top/clock_trunk.py
-$(TOP_DIR)/stamps/trunk: STAGE_SETTINGS = $(TOP_TRUNK_BUFFER) $(TOP_TRUNK_STEP_UM) $(TOP_TRUNK_LAYERS)
+$(TOP_DIR)/stamps/trunk: STAGE_SETTINGS = $(TOP_TRUNK_BUFFER) $(TOP_TAP_BUFFER) $(TOP_TRUNK_STEP_UM) $(TOP_TRUNK_LAYERS)
 
 $(TOP_TRUNK_ODB): $(TOP_DIR)/stamps/trunk
-	INPUT=$(TOP_PLACED_ODB) OUTPUT=$@ TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) TRUNK_STEP_UM=$(TOP_TRUNK_STEP_UM) TRUNK_LAYERS=$(TOP_TRUNK_LAYERS) \
+	INPUT=$(TOP_PLACED_ODB) OUTPUT=$@ TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) TAP_BUFFER=$(TOP_TAP_BUFFER) TRUNK_STEP_UM=$(TOP_TRUNK_STEP_UM) TRUNK_LAYERS=$(TOP_TRUNK_LAYERS) \
 	  $(OPENROAD) -python -exit -threads $(TOP_BACKEND_THREADS) flow/top/clock_trunk.py > $(TOP_DIR)/logs/4_1_trunk.log 2>&1
 
 # local trees, delay matching to the tiles, then repair at the slow and fast corners

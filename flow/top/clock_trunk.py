@@ -72,14 +72,15 @@ def clear_of_memories(x, y, width):
 
 
 buffer_master = master(env["TRUNK_BUFFER"])
-half_width = buffer_master.getWidth() // 2
+tap_master = master(env["TAP_BUFFER"])
 made = []
 
 
-def add_buffer(name, x, y, source):
+def add_buffer(name, x, y, source, cell=buffer_master):
+    half_width = cell.getWidth() // 2
     x, y = clear_of_memories(x, y, half_width)
-    inst = odb.dbInst_create(block, buffer_master, name)
-    inst.setLocation(x - half_width, y - buffer_master.getHeight() // 2)
+    inst = odb.dbInst_create(block, cell, name)
+    inst.setLocation(x - half_width, y - cell.getHeight() // 2)
     inst.setPlacementStatus("PLACED")
     inst.findITerm("A").connect(source)
     output = odb.dbNet_create(block, f"{name}_clk")
@@ -163,7 +164,8 @@ net = add_buffer("clk_root", middle_x, spine_middle, net)
 # so the taps differ only by the wire between the inner and outer columns.
 halves = [add_buffer(f"clk_half_{side}", (column_x[4 * side + 1] + column_x[4 * side + 2]) // 2, spine_middle, net)
           for side in range(2)]
-taps = [add_buffer(f"clk_tap_{column}", column_x[column], spine_middle, halves[column // 4]) for column in range(8)]
+taps = [add_buffer(f"clk_tap_{column}", column_x[column], spine_middle, halves[column // 4], tap_master)
+        for column in range(8)]
 
 # Each tap drives its two tiles and a register root. The register roots'
 # nets are where the tree builder makes the top's local trees.

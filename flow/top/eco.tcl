@@ -217,6 +217,111 @@ proc wire_shapes {} {
   return $nets
 }
 
+# pieces of a band that no rectangle of the list overlaps, cut across its
+# length
+proc band_pieces {band blocks horizontal} {
+  set pieces [list $band]
+  foreach block $blocks {
+    lassign $block bx1 by1 bx2 by2
+    set next {}
+    foreach piece $pieces {
+      lassign $piece x1 y1 x2 y2
+      if {$bx2 <= $x1 || $bx1 >= $x2 || $by2 <= $y1 || $by1 >= $y2} {
+        lappend next $piece
+      } elseif {$horizontal} {
+        if {$bx1 > $x1} { lappend next [list $x1 $y1 $bx1 $y2] }
+        if {$bx2 < $x2} { lappend next [list $bx2 $y1 $x2 $y2] }
+      } else {
+        if {$by1 > $y1} { lappend next [list $x1 $y1 $x2 $by1] }
+        if {$by2 < $y2} { lappend next [list $x1 $by2 $x2 $y2] }
+      }
+    }
+    set pieces $next
+  }
+  return $pieces
+}
+
+# The router reads an existing wire at its layer's default width, whatever
+# rule drew it, so in this session it takes the trunk's 160 nm wires for
+# 32 nm ones. An ECO wire came 32 nm from a trunk wire in release build 5,
+# where the layer wants 72 nm, and one overlapped a trunk wire in release
+# build 6. Obstructions of the default width cover what the router does not
+# see of each wide wire, out to that spacing, and keep the default spacing
+# from what it does see of the net.
+proc trunk_keepouts {} {
+  set block [ord::get_db_block]
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set piece [odb::new_dbWirePathShape]
+  set obstructions {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set wide {}
+    set seen {}
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $piece]} {
+        set shape [odb::dbWirePathShape_shape_get $piece]
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {[$shape isVia]} {
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+          foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+            dict lappend seen [$layer getName] $box
+          }
+          continue
+        }
+        set layer [$shape getTechLayer]
+        lassign $box x1 y1 x2 y2
+        set width [expr {min($x2 - $x1, $y2 - $y1)}]
+        set default [$layer getWidth]
+        if {$width <= $default} {
+          dict lappend seen [$layer getName] $box
+          continue
+        }
+        # what the router reads: the centre line at the default width and
+        # extension
+        set cut [expr {($width - $default) / 2}]
+        set model [list [expr {$x1 + $cut}] [expr {$y1 + $cut}] [expr {$x2 - $cut}] [expr {$y2 - $cut}]]
+        dict lappend seen [$layer getName] $model
+        lappend wide [list $layer $box $model $width]
+      }
+    }
+    foreach entry $wide {
+      lassign $entry layer box model width
+      set spacing [$layer getSpacing]
+      set reach [expr {[$layer findV55Spacing $width [expr {max([lindex $box 2] - [lindex $box 0], [lindex $box 3] - [lindex $box 1])}]] - $spacing}]
+      lassign $box x1 y1 x2 y2
+      lassign $model mx1 my1 mx2 my2
+      set near [lmap seen_box [dict get $seen [$layer getName]] {
+        lassign $seen_box sx1 sy1 sx2 sy2
+        list [expr {$sx1 - $spacing}] [expr {$sy1 - $spacing}] [expr {$sx2 + $spacing}] [expr {$sy2 + $spacing}]
+      }]
+      # bands along both sides and blocks at both ends
+      set bands [list \
+        [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$my1 - $spacing}]] \
+        [list [expr {$x1 - $reach}] [expr {$my2 + $spacing}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]] \
+        [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$mx1 - $spacing}] [expr {$y2 + $reach}]] \
+        [list [expr {$mx2 + $spacing}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]]
+      foreach band $bands {
+        lassign $band bx1 by1 bx2 by2
+        if {$bx2 <= $bx1 || $by2 <= $by1} {
+          continue
+        }
+        set along [expr {$bx2 - $bx1 >= $by2 - $by1}]
+        foreach keep [band_pieces $band $near $along] {
+          lassign $keep kx1 ky1 kx2 ky2
+          set obstruction [odb::dbObstruction_create $block $layer $kx1 $ky1 $kx2 $ky2]
+          $obstruction setEffectiveWidth [$layer getWidth]
+          lappend obstructions $obstruction
+        }
+      }
+    }
+  }
+  return $obstructions
+}
+
 proc destroy_wire {net} {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -415,6 +520,9 @@ set wires_before [wire_shapes]
 # iterations. The nets of those pins are therefore written to ACCESS_FILE and
 # the session stops; make runs the edits again in a fresh session, which
 # destroys their wires ahead of the incremental global route.
+set keepouts [trunk_keepouts]
+puts "eco: [llength $keepouts] obstructions beside the wide wires of the non-default rules during the route"
+
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
 set route_log [utl::teeStringEnd]
@@ -435,6 +543,9 @@ if {$failed} {
 }
 foreach {layer_rule spacing} $spacings {
   $layer_rule setSpacing $spacing
+}
+foreach obstruction $keepouts {
+  odb::dbObstruction_destroy $obstruction
 }
 
 # nets that the router took up beside the changed ones
