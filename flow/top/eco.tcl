@@ -245,11 +245,13 @@ proc band_pieces {band blocks horizontal} {
 # rule drew it, so in this session it takes the trunk's 160 nm wires for
 # 32 nm ones. An ECO wire came 32 nm from a trunk wire in release build 5,
 # where the layer wants 72 nm, and one overlapped a trunk wire in release
-# build 6. Obstructions of the default width cover what the router does not
-# see of each wide wire, out to that spacing, and keep the default spacing
-# from what it does see of the net.
+# build 6. Obstructions run along both sides of each wide wire, from its edge
+# out to that spacing, so that no other wire fits between them and the part
+# the router sees. They stop short of the net's vias and other shapes, where
+# the router would read the net's own merged shapes against them.
 proc trunk_keepouts {} {
   set block [ord::get_db_block]
+  set clearance [expr {[[$block getTech] getDbUnitsPerMicron] * 3 / 20}]
   set iterator [odb::new_dbWirePathItr]
   set path [odb::new_dbWirePath]
   set piece [odb::new_dbWirePathShape]
@@ -258,8 +260,7 @@ proc trunk_keepouts {} {
     if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
       continue
     }
-    set wide {}
-    set seen {}
+    set shapes {}
     $iterator begin [$net getWire]
     while {[$iterator getNextPath $path]} {
       while {[$iterator getNextShape $piece]} {
@@ -267,51 +268,48 @@ proc trunk_keepouts {} {
         set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         if {[$shape isVia]} {
           set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-          foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
-            dict lappend seen [$layer getName] $box
-          }
-          continue
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$shape getTechLayer] getName]]
         }
-        set layer [$shape getTechLayer]
-        lassign $box x1 y1 x2 y2
-        set width [expr {min($x2 - $x1, $y2 - $y1)}]
-        set default [$layer getWidth]
-        if {$width <= $default} {
-          dict lappend seen [$layer getName] $box
-          continue
-        }
-        # what the router reads: the centre line at the default width and
-        # extension
-        set cut [expr {($width - $default) / 2}]
-        set model [list [expr {$x1 + $cut}] [expr {$y1 + $cut}] [expr {$x2 - $cut}] [expr {$y2 - $cut}]]
-        dict lappend seen [$layer getName] $model
-        lappend wide [list $layer $box $model $width]
+        lappend shapes [list $layers $box [$shape isVia]]
       }
     }
-    foreach entry $wide {
-      lassign $entry layer box model width
-      set spacing [$layer getSpacing]
-      set reach [expr {[$layer findV55Spacing $width [expr {max([lindex $box 2] - [lindex $box 0], [lindex $box 3] - [lindex $box 1])}]] - $spacing}]
+    foreach entry $shapes {
+      lassign $entry layers box is_via
+      if {$is_via} {
+        continue
+      }
+      set layer [[$block getTech] findLayer [lindex $layers 0]]
       lassign $box x1 y1 x2 y2
-      lassign $model mx1 my1 mx2 my2
-      set near [lmap seen_box [dict get $seen [$layer getName]] {
-        lassign $seen_box sx1 sy1 sx2 sy2
-        list [expr {$sx1 - $spacing}] [expr {$sy1 - $spacing}] [expr {$sx2 + $spacing}] [expr {$sy2 + $spacing}]
-      }]
-      # bands along both sides and blocks at both ends
-      set bands [list \
-        [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$my1 - $spacing}]] \
-        [list [expr {$x1 - $reach}] [expr {$my2 + $spacing}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]] \
-        [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$mx1 - $spacing}] [expr {$y2 + $reach}]] \
-        [list [expr {$mx2 + $spacing}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]]
-      foreach band $bands {
-        lassign $band bx1 by1 bx2 by2
-        if {$bx2 <= $bx1 || $by2 <= $by1} {
+      set horizontal [expr {$x2 - $x1 >= $y2 - $y1}]
+      set width [expr {$horizontal ? $y2 - $y1 : $x2 - $x1}]
+      set length [expr {$horizontal ? $x2 - $x1 : $y2 - $y1}]
+      if {$width <= [$layer getWidth]} {
+        continue
+      }
+      set reach [expr {[$layer findV55Spacing $width $length] - [$layer getSpacing]}]
+      set near {}
+      foreach other $shapes {
+        lassign $other other_layers other_box
+        if {$other_box eq $box || [$layer getName] ni $other_layers} {
           continue
         }
-        set along [expr {$bx2 - $bx1 >= $by2 - $by1}]
-        foreach keep [band_pieces $band $near $along] {
+        lassign $other_box ox1 oy1 ox2 oy2
+        lappend near [list [expr {$ox1 - $clearance}] [expr {$oy1 - $clearance}] \
+          [expr {$ox2 + $clearance}] [expr {$oy2 + $clearance}]]
+      }
+      if {$horizontal} {
+        set bands [list [list $x1 [expr {$y1 - $reach}] $x2 $y1] [list $x1 $y2 $x2 [expr {$y2 + $reach}]]]
+      } else {
+        set bands [list [list [expr {$x1 - $reach}] $y1 $x1 $y2] [list $x2 $y1 [expr {$x2 + $reach}] $y2]]
+      }
+      foreach band $bands {
+        foreach keep [band_pieces $band $near $horizontal] {
           lassign $keep kx1 ky1 kx2 ky2
+          if {($horizontal ? $kx2 - $kx1 : $ky2 - $ky1) < $width} {
+            continue
+          }
           set obstruction [odb::dbObstruction_create $block $layer $kx1 $ky1 $kx2 $ky2]
           $obstruction setEffectiveWidth [$layer getWidth]
           lappend obstructions $obstruction
