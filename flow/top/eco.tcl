@@ -245,10 +245,10 @@ proc band_pieces {band blocks horizontal} {
 # rule drew it, so in this session it takes the trunk's 160 nm wires for
 # 32 nm ones. An ECO wire came 32 nm from a trunk wire in release build 5,
 # where the layer wants 72 nm, and one overlapped a trunk wire in release
-# build 6. Obstructions run along both sides of each wide wire, from its edge
-# out to that spacing, so that no other wire fits between them and the part
-# the router sees. They stop short of the net's vias and other shapes, where
-# the router would read the net's own merged shapes against them.
+# build 6. Obstructions run along both sides of each wide wire and end at
+# that spacing from its edge, so that no other wire fits between them and the
+# part the router sees. They stop short of the net's vias and other shapes,
+# where the router would read the net's own merged shapes against them.
 proc trunk_keepouts {} {
   set block [ord::get_db_block]
   set clearance [expr {[[$block getTech] getDbUnitsPerMicron] * 3 / 20}]
@@ -299,10 +299,16 @@ proc trunk_keepouts {} {
         lappend near [list [expr {$ox1 - $clearance}] [expr {$oy1 - $clearance}] \
           [expr {$ox2 + $clearance}] [expr {$oy2 + $clearance}]]
       }
+      # The router spaces a wire from an obstruction by the obstruction's own
+      # width, so each band is of the default width and ends where the wide
+      # spacing from the wire's edge does.
+      set inner [expr {$reach - [$layer getWidth]}]
       if {$horizontal} {
-        set bands [list [list $x1 [expr {$y1 - $reach}] $x2 $y1] [list $x1 $y2 $x2 [expr {$y2 + $reach}]]]
+        set bands [list [list $x1 [expr {$y1 - $reach}] $x2 [expr {$y1 - $inner}]] \
+          [list $x1 [expr {$y2 + $inner}] $x2 [expr {$y2 + $reach}]]]
       } else {
-        set bands [list [list [expr {$x1 - $reach}] $y1 $x1 $y2] [list $x2 $y1 [expr {$x2 + $reach}] $y2]]
+        set bands [list [list [expr {$x1 - $reach}] $y1 [expr {$x1 - $inner}] $y2] \
+          [list [expr {$x2 + $inner}] $y1 [expr {$x2 + $reach}] $y2]]
       }
       foreach band $bands {
         foreach keep [band_pieces $band $near $horizontal] {
