@@ -63,7 +63,11 @@ proc report_eco {file title} {
 # database read -3.0 ps there before its ECO. A clock of that latency with a
 # hold-only output delay of 0 puts the check into the session. It sets no
 # setup check, and at the slow corner it is looser than the demapper's own
-# clock, where flat timing read +57 ps in release build 5.
+# clock, where flat timing read +57 ps in release build 5. Flat timing scales
+# the latency by the mean arrival over both levels, which put that clock
+# 5.1 ps later than this scale did in release build 6 (+0.4 ps of output hold
+# there against +5.9 ps here), so the check carries that difference as a
+# margin.
 proc demapper_hold_clock {} {
   set latency [expr {590.0 * [mean_clock_arrival clk fast] / [mean_clock_arrival clk slow]}]
   if {!($latency > 0)} {
@@ -71,7 +75,7 @@ proc demapper_hold_clock {} {
   }
   create_clock -name demapper_hold -period [get_property [get_clocks clk] period]
   set_clock_latency $latency [get_clocks demapper_hold]
-  set_clock_uncertainty -hold 8 [get_clocks demapper_hold]
+  set_clock_uncertainty -hold [expr {8 + $::env(DEMAPPER_SCALE_MARGIN)}] [get_clocks demapper_hold]
   set_output_delay -add_delay -clock demapper_hold -min 0 [get_ports {out_valid out_type out_data*}]
   return $latency
 }
