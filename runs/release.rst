@@ -196,4 +196,37 @@ ECO stage. The routed top read setup +22.2 ps (SS), hold -4.8 ps (FF) and 22 sle
 
 Detailed routing on 8 threads gave a database of the same size and the same extracted figures as a route of the same global-route database on 4 threads in the development build (112 minutes).
 
-The sign-off counts 17,933 synthesized cells at the top in release builds 4 and 5, where release build 3 recorded 17,942; the cause is not yet traced. runs/signoff.csv was not recorded from this build, as the top does not sign off. The picture runs/top_routed.png is of this build; excerpts are in runs/excerpts/ (``release5_*``).
+The sign-off counts 17,933 synthesized cells at the top in release builds 4 and 5, where release build 3 recorded 17,942. Synthesis of the top at commit 2e4cae4 (the output register zeroes a gap slot's word) and at its parent gives 17,933 and 17,942 cells, so that RTL change accounts for the nine cells. runs/signoff.csv was not recorded from this build, as the top does not sign off. The picture runs/top_routed.png is of this build; excerpts are in runs/excerpts/ (``release5_*``).
+
+Release build 6
+---------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 8d0b9a7, started 00:04 (UTC, 24 December) and ended 02:07. This commit holds the port roots 12 ps under the port skew limit (``TOP_PORT_SKEW_PS`` = 32) and repairs output hold against the demapper's clock in the ECO stage. Stage times: tile to GDS 00:04 to 00:16; top floorplan 00:16, scan 00:24, placement 00:38, clock tree 00:41, global route 00:50, detailed route 01:16, ECO stage 01:16 to 01:27, top sign-off to 02:07.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - ``signoff run signoff/ssbic_tile.toml``
+     - SIGNOFF PASS ssbic_tile: 27 passed, with the figures of builds 3 to 5
+   * - ``signoff run signoff/ssbic_tile.toml --release`` (own --out)
+     - SIGNOFF PASS ssbic_tile: 28 passed
+   * - ``make check-tile``
+     - pass (scan shift of both chains, Vt mix, broadcast fanout)
+   * - ``signoff run signoff/ssbic.toml``
+     - SIGNOFF FAIL ssbic (not signed off): 25 passed; failed: routing, drc, lvs, clocks
+   * - ``make flat-timing``
+     - FLAT TIMING PASS: setup +39.4 ps (SS), hold +4.9 ps (FF), insertion 411.5 to 505.4 ps (SS), skew 79.0 ps; against the front end's and demapper's clock input setup +23.2 ps (SS), output hold +40.3 ps (SS) and +0.4 ps (FF)
+
+Port skew, the miss of release build 5, passes: 31.3 ps against 44.45 ps at ``g_ram[1].u_ram.write_data[0]_reg/CLK`` (396 ps against a mean of 427.3 ps), 0 of 549 port registers over; ``clocks`` fails only on the pending row that had nothing left under it. Flat skew is 79.0 ps (release build 5: 105.0 ps). Top setup +48.3 ps (SS, output setup), +66.0 ps register to register, hold +5.6 ps (FF), IR drop 1.042% (VDD) and 0.944% (VSS), power 226.4 mW, slew and capacitance with no pin over.
+
+``routing``, ``lvs`` and ``drc`` fail on one short between the trunk net ``clk_half_0_clk`` and ``net33789`` on M6 at (173.982, 153.552) um (drc reads it as two bends of M6). ``net33789`` is the output of a buffer that the ECO stage inserted; its M6 wire (y 153.536 to 153.568 um) lies inside the trunk's 160 nm wire (y 153.408 to 153.568 um), and the ECO's router reported no violation. In a fresh session the router's own checker (``drt::check_drc``, a diagnostic only) also finds nothing there. The router reads an existing wire at its layer's default width and drops the rule that drew it, so in the ECO session it took the trunk for a 32 nm wire on its centre line, and ``net33789`` sat at the default 32 nm from that. The M6 spacing marker of release build 5 has the same cause. Commit 14b286d puts obstructions of the default width along both sides of each wide wire for the ECO's route, ending at the layer's 72 nm wide spacing from the wire's edge, and takes them out after the route. A first form of those obstructions (commits 17a0086 and c7e4f24) met the trunk's own shapes in the router's reading and made it rip up the trunk (2,329 and 1,149 violations at the start of the route, against 871); it was replaced before any build used it. With commit 14b286d the ECO stage run again on this build's routed database started at 871 violations, ended at 0 in four iterations, rerouted no clock net, and moved ``net33789`` to y 153.792 um, 224 nm from the trunk's edge. Sign-off's routing check on that database after fill (``signoff run signoff/ssbic.toml --only routing``, own --out) passed, 6 of 6 items.
+
+The routed tile clock pins reached 281.4 ps (tiles 3 and 15) against the 280 ps budget (runs/excerpts/release6_clock.txt): the west half of the fishbone arrived about 15 ps after the east half, and the detailed route added 16 to 26 ps to the global route's estimate of the taps. Commit 17a0086 makes the eight column taps the SLVT flavour of the same buffer.
+
+The ECO stage (runs/excerpts/release6_eco.txt) changed 59 cells: slew violations 16 to 0 (SS) and 2 to 0 (FF), hold at FF +3.3 to +5.6 ps, output hold against the demapper's clock at FF -4.9 to +5.9 ps as the ECO scales that clock. Flat timing, which scales it by the mean over both levels, read +0.4 ps; since commit 095e0a2 the ECO's check carries 6 ps for that difference. Input setup against the front end's clock was -5.6 ps at the tree stage, -0.3 ps at global route and +24.2 ps routed. Commit cc23202 repairs it in the tree stages with the input budget counted from that clock (+1.4 ps at global route when rerun on this build's databases, where the outside clock at 590 ps on both corners had left the fast corner's paths unrepairable).
+
+Release 1.0 is not cut from this build. Builds started from commits cc23202, 747ae10, 17a0086, c7e4f24, 429a167 and 14b286d were stopped within their first hour, each when a finding above changed its commit. Excerpts: runs/excerpts/release6_*.
+

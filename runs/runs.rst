@@ -224,6 +224,24 @@ Each row is one run of the flow. Slack is at the slow corner (SS, 0.63 V, 100 C)
      -
      -
      - port registers to 47.4 ps after the mean clock arrival (inputs; outputs to 30.2), over the 44.45 ps limit; against the outside clock input setup +39.5, output hold -3.0 (FF); 21 slew pins
+   * - release-6
+     - 8d0b9a7
+     - both levels to GDS; tile signed off, top fails on one M6 short between the trunk and an ECO wire
+     - +48.3 (top)
+     - 0
+     - +5.6 (top, FF)
+     - none
+     - 1 short (top)
+     - port skew 31.3 of 44.45; flat skew 79.0, input setup +23.2, output hold +0.4 (FF) against the outside clock; tile clock pins to 281.4 ps; IR 1.042%; 226.4 mW
+   * - release-6, ECO again
+     - 14b286d
+     - ECO stage alone on release-6's routed database, with obstructions beside the trunk's wide wires for the route
+     -
+     -
+     -
+     -
+     - 0 at the router's end
+     - 871 violations at the start, 0 after four iterations, no clock net rerouted; the ECO wire of the short moved 224 nm clear of the trunk; sign-off's routing check passed after fill
 
 The placed tile runs time register to register with a quick clock tree built in the report session. The top runs use an ideal clock and the tile's slow-corner view from its placed database, so they are estimates until the top is built on the routed tile's views. Run tile-5 gives the sign-off figures: setup at SS, hold at FF.
 
