@@ -239,11 +239,11 @@ Layers and supply
      - supply
      - blocked in the LEF abstract
    * - tile
-     - M1 to M6
+     - M2 to M6
      - M1 and M2 rails, M5 and M6 straps, pins on M6
-     - M1 to M6 over the whole outline
+     - M1 to M6 over (0.139, 0) to (47.952, 125.303) um of the 48.168 x 125.82 um outline
    * - top
-     - M1 to M7
+     - M2 to M7
      - M1 and M2 rails, M5, M6 and M7 straps in the spine, M7 straps over the tiles, M8 and M9 mesh, pins on M9
      - M1 to M9 over the whole outline
 
@@ -252,55 +252,53 @@ The top's abstract blocks all routing layers, so chip signals must be routed aro
 Supply mesh
 ~~~~~~~~~~~
 
-The top's grid and bump plan are being reworked after release build 3, so the figures in this table will be refreshed.
-
 .. list-table::
    :header-rows: 1
 
    * - layer
      - direction
-     - width, release build 3
-     - pitch of each net, release build 3
-     - straps, release build 3
+     - width, release build 6
+     - pitch of each net, release build 6
+     - straps of each net, release build 6
    * - M9
      - vertical, full die height
      - 1.6 um
-     - 21.6 um
-     - 18 VDD, 19 VSS
+     - 5.4 um
+     - 74
    * - M8
      - horizontal
      - 1.6 um
-     - 21.6 um
-     -
+     - 5.4 um
+     - 55 VDD, 56 VSS
    * - M7, spine
      - vertical
      - 0.544 um
      - 10.368 um
-     -
+     - 34
    * - M6, spine
      - horizontal
      - 0.288 um
      - 5.4 um
-     -
+     - 10
    * - M5, spine
      - vertical
      - 0.12 um
      - 5.4 um
-     -
+     - 66 VDD, 65 VSS
 
-VDD and VSS straps alternate on M8 and M9, so straps of the two nets are 10.8 um apart. Over each tile the M7 straps stand on the tile's via-stack list, which lands a stack on the tile's M6 supply pins every 10.8 um (207 stacks on each tile in release build 3, at most 9.636 um from a pin end). The tile's IR analysis is fed at exactly those stacks.
+VDD and VSS straps alternate on M8 and M9, so straps of the two nets are 2.7 um apart. Over each tile the M7 straps stand on the tile's via-stack list, which lands a stack on the tile's M6 supply pins every 10.8 um (207 stacks on each tile, at most 9.636 um from a pin end). The tile's IR analysis is fed at exactly those stacks.
 
 Bump plan
 ~~~~~~~~~
 
-The chip must feed the macro from bumps placed as the block specification states (section Power). Each rail has a 16 um pad every 43.2 um in both directions, and the VSS pads stand 10.8 um west of and 21.6 um above the VDD pads. In release build 3 these pads fall on every second M9 strap of each rail, and the top's IR analysis feeds each strap over the length of its pad, with the positions below.
+The chip must feed the macro from bumps placed as the block specification states (section Power). Each rail has a 16 um pad every 43.2 um in both directions, and the VSS pads stand 10.8 um west of and 21.6 um above the VDD pads. In release build 6 the VDD pads fall on 18 and the VSS pads on 29 of the 74 M9 straps of their rail, and the top's IR analysis feeds each strap under a pad over the length of the pad, with the positions below.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - VDD, release build 3
-     - VSS, release build 3
+     - VDD, release build 6
+     - VSS, release build 6
    * - bumps
      - 63
      - 60

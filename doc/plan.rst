@@ -311,7 +311,7 @@ The outline is sized for 60% utilization of the routed tile, not of the first ne
 
 The outline is corrected from the synthesized area at the chosen ``EQ_TAPS``, and again from the first routed tile before the top floorplan is frozen.
 
-The first estimate was 26,000 cells for each tile at the planned three equalizer taps and 14,000 for the top, 430,000 in all. With ``EQ_TAPS`` at its maximum of 4, synthesis gives 23,954 cells for the tile (3,124 um2) and 17,942 for the top, so the planned size is 401,206 synthesized cells at both levels, 6.7% under the first estimate.
+The first estimate was 26,000 cells for each tile at the planned three equalizer taps and 14,000 for the top, 430,000 in all. With ``EQ_TAPS`` at its maximum of 4, synthesis gives 23,954 cells for the tile (3,124 um2) and 17,933 for the top, without its sixteen tiles and four SRAMs, so the planned size is 401,197 synthesized cells at both levels, 6.7% under the first estimate. The top counted 17,942 until commit 2e4cae4, which zeroes a gap slot's word in the output register; synthesis of the top at that commit and at its parent gives the nine cells of difference.
 
 .. list-table::
    :header-rows: 1
@@ -326,18 +326,18 @@ The first estimate was 26,000 cells for each tile at the planned three equalizer
      - 430,000
    * - synthesized, ``EQ_TAPS`` = 4
      - 23,954
-     - 17,942
-     - 401,206
+     - 17,933
+     - 401,197
    * - synthesized, buffers and ties aside (sign-off's count)
      - 22,957
-     - 17,346
-     - 384,658
+     - 17,354
+     - 384,666
    * - placed with scan, clock trees and repair, release build 3
      - 25,149
      - 28,854
      - 431,238
 
-The tile estimate holds about 2,000 cells for each tile that the design does not need. Each equalizer tap costs the tile about 3,600 cells (16,851, 20,524 and 24,045 in the first synthesis at two, three and four taps), so 26,000 cells would take about four and a half taps, more than the accepted four. The top comes out 3,942 cells over its estimate, which did not count the column copies of the tap and configuration broadcast (824 flip-flops), the gradient reduction pipeline (670) and the read-answer delay line (552), or an inverter for nearly every flip-flop (3,576 inverters for 4,729 flip-flops), which the scan-ready flip-flop needs because it has an inverted output only. No function was added or removed to move either count. The placed count is higher mainly because of buffers: the top places 11,151 (5,685 from repair in placement, 3,541 for hold and 673 in the clock tree) where synthesis gave 594.
+The tile estimate holds about 2,000 cells for each tile that the design does not need. Each equalizer tap costs the tile about 3,600 cells (16,851, 20,524 and 24,045 in the first synthesis at two, three and four taps), so 26,000 cells would take about four and a half taps, more than the accepted four. The top comes out 3,933 cells over its estimate, which did not count the column copies of the tap and configuration broadcast (824 flip-flops), the gradient reduction pipeline (670) and the read-answer delay line (552), or an inverter for nearly every flip-flop (3,576 inverters for 4,729 flip-flops), which the scan-ready flip-flop needs because it has an inverted output only. No function was added or removed to move either count. The placed count is higher mainly because of buffers: the top places 11,151 (5,685 from repair in placement, 3,541 for hold and 673 in the clock tree) where synthesis gave 594.
 
 The tile's signal pins sit on its spine edge on M3 and M5, grouped by interface so that each group faces the spine register that serves it, with ``clk`` at the middle of the edge.
 
