@@ -66,14 +66,14 @@ The plan was reviewed before design work against the requirements, by working co
      - The drop along the tile's straps from a top via stack to its cells was counted at neither level.
      - medium
      - One via-stack plan serves both levels, with stacks at most about 11 um apart on every tile M6 supply pin, and the tile's IR analysis is fed at exactly those points.
-     - The tile's grid stage writes one via-stack list, its IR run is fed at it (0.389% of the supply in the release builds), and the top's grid builds its M7 straps on it and stops if its M6 to M7 vias differ from it in any tile. The top's IR run measures to the same stacks: 1.056% (VDD) and 0.944% (VSS) against 2.2% in release build 4, and 1.042% (VDD) and 0.944% (VSS) in release build 5 (runs/release.rst, runs/top_ir.rst).
+     - The tile's grid stage writes one via-stack list, its IR run is fed at it (0.389% of the supply in the release builds), and the top's grid builds its M7 straps on it and stops if its M6 to M7 vias differ from it in any tile. The top's IR run measures to the same stacks: 1.056% (VDD) and 0.944% (VSS) against 2.2% in release build 4, 1.042% (VDD) and 0.944% (VSS) in release build 5, and the same in release build 7, which signs off (runs/release.rst, runs/top_ir.rst).
    * - S1
      - Output hold to the demapper: the port check counts from the block's mean insertion with a minimum output delay of 0, while the demapper is clocked at 590 ps. Output registers at 450 ps insertion change the port before the demapper's edge.
      - high
      - The output registers' insertion plus their minimum clock-to-output must exceed 590 ps plus the 8 ps hold uncertainty and the demapper's hold time, at both corners (Clock). The input side is held to the front end's clock in the same way.
-     - Flat timing script (flow/checks/flat_timing.py) with the outside clock of flow/checks/flat_timing.sdc. On release build 2 output hold missed by 82.4 ps (SS) and 69.7 ps (FF) and input setup by 126.4 ps (SS). With clock roots of their own for the port registers (run top-5), release build 3 passes: input setup +4.9 ps (SS), output hold +43.3 ps (SS) and +2.3 ps (FF) (runs/release.rst). Release build 4 misses input setup by 30.4 ps (SS), with output hold +49.0 ps (SS) and +6.1 ps (FF); the input copies of SRAMs 2 and 3 sat up to 340 um from the pins, and commit 3ea8b9d holds port registers near them. Release build 5, with that commit, gives input setup +61.4 ps (SS), output hold +57.1 ps (SS) and +1.3 ps (FF), and misses the flat skew limit (105.0 ps against 100) because the output registers were made late; that miss and the thin output hold at FF are listed open in the README.
+     - Flat timing script (flow/checks/flat_timing.py) with the outside clock of flow/checks/flat_timing.sdc. On release build 2 output hold missed by 82.4 ps (SS) and 69.7 ps (FF) and input setup by 126.4 ps (SS). With clock roots of their own for the port registers (run top-5), release build 3 passes: input setup +4.9 ps (SS), output hold +43.3 ps (SS) and +2.3 ps (FF) (runs/release.rst). Release build 4 misses input setup by 30.4 ps (SS), with output hold +49.0 ps (SS) and +6.1 ps (FF); the input copies of SRAMs 2 and 3 sat up to 340 um from the pins, and commit 3ea8b9d holds port registers near them. Release build 5, with that commit, gives input setup +61.4 ps (SS), output hold +57.1 ps (SS) and +1.3 ps (FF), and misses the flat skew limit (105.0 ps against 100) because the output registers were made late. Release build 7 (release 1.0, commit 095e0a2) passes every port check: input setup +24.1 ps (SS), output hold +50.6 ps (SS) and +5.5 ps (FF), skew 66.3 ps. Its port roots stay 12 ps under the port skew limit, the tree stages repair input setup with the budget counted from the front end's clock, and the ECO stage repairs output hold against the demapper's clock with 6 ps for the flat check's scale.
    * - S2
      - The top's IR analysis had no stated load for the sixteen tiles, so the mesh could pass with only the top's cells and the SRAMs drawing current.
      - high
      - Each tile's power comes from the workload through the top testbench and is applied in the top's IR analysis at the tile's via stacks. A run in which any tile has no load fails.
-     - Sign-off's IR check of the top, which counts each tile with the power of its own sign-off run (10.19 mW) and each SRAM with its view's 6.2 mW plus the 2 mW of the specification, fed at the bump plan. Release build 4: 1.056% (VDD) and 0.944% (VSS) against 2.2%; release build 5: 1.042% (VDD) and 0.944% (VSS) (runs/release.rst, runs/top_drop_map_release5.png).
+     - Sign-off's IR check of the top, which counts each tile with the power of its own sign-off run (10.19 mW) and each SRAM with its view's 6.2 mW plus the 2 mW of the specification, fed at the bump plan. Release build 4: 1.056% (VDD) and 0.944% (VSS) against 2.2%; release build 5: 1.042% (VDD) and 0.944% (VSS); release build 7 (release 1.0): 1.042% (VDD) and 0.944% (VSS) (runs/release.rst, runs/top_drop_map_release7.png).

@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-Rawhide-SSBIC is handed to chip integration as one hard macro, ``ssbic``, which contains sixteen instances of the hardened tile ``ssbic_tile`` and four ``fakeregfile_64x64`` SRAMs. The chip carries four of these macros, one for each wavelength, each on its own input and output buses and all on the same functional clock. The macro is not signed off. In release build 3 the top misses static IR drop, clock slew at the typical corner, signal slew and DRC, as listed under Static IR drop and Open misses.
+Rawhide-SSBIC is handed to chip integration as one hard macro, ``ssbic``, which contains sixteen instances of the hardened tile ``ssbic_tile`` and four ``fakeregfile_64x64`` SRAMs. The chip carries four of these macros, one for each wavelength, each on its own input and output buses and all on the same functional clock. The macro is signed off: release 1.0 (release build 7) gives SIGNOFF PASS for ``ssbic_tile`` and ``ssbic``, and the flat timing, broadcast fanout, Vt mix, scan shift and view checks pass on the same build.
 
-Each figure below is in a table whose column or row names the run that produced it. Release build 3 is ``make signoff`` on a clean clone, built at commit ace72dd and signed off with the top's configuration of commit 2b640cf.
+Each figure below is in a table whose column or row names the run that produced it. Release build 7 is ``make signoff`` on a clean clone of commit 095e0a2, the commit of release 1.0.
 
 Outline
 -------
@@ -15,7 +15,7 @@ The tiles stand in two rows of eight, north and south of a west-east spine that 
 
    * - figure
      - limit
-     - release build 3
+     - release build 7
    * - top die width
      -
      - 401.976 um
@@ -56,7 +56,7 @@ The tiles stand in two rows of eight, north and south of a west-east spine that 
 Pins
 ----
 
-The top's signal pins are on M4, 0.24 um deep and 0.024 um wide, within the spine's height on the west or east edge. Pins are at least 0.144 um apart. The supply pins are the M9 straps, which run the full height of the die (see Supply mesh). The LEF also shows the ends of the M1, M2, M6 and M8 supply shapes at the west and east edges of the spine, which are not meant for connection. The pin placement below is read from the LEF of release build 3.
+The top's signal pins are on M4, 0.24 um deep and 0.024 um wide, within the spine's height on the west or east edge. Pins are at least 0.144 um apart. The supply pins are the M9 straps, which run the full height of the die (see Supply mesh). The LEF also shows the ends of the M1, M2, M6 and M8 supply shapes at the west and east edges of the spine, which are not meant for connection. The pin placement below is read from the LEF of release build 7.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +65,7 @@ The top's signal pins are on M4, 0.24 um deep and 0.024 um wide, within the spin
      - direction
      - edge
      - layer
-     - pins, release build 3
+     - pins, release build 7
    * - ``in_valid``, ``in_type``, ``in_data``
      - in
      - west
@@ -103,8 +103,8 @@ Data pins are grouped by position. On the west edge the groups run north to sout
    :header-rows: 1
 
    * - position p
-     - ``in_data[16p+15:16p]``, west, release build 3
-     - ``out_data[16p+15:16p]``, east, release build 3
+     - ``in_data[16p+15:16p]``, west, release build 7
+     - ``out_data[16p+15:16p]``, east, release build 7
    * - 0
      - 177.648 to 180.360 um
      - 154.512 to 157.272 um
@@ -160,8 +160,8 @@ Scan chains 2t and 2t + 1 belong to tile t. The chains of the tiles in columns 0
    :header-rows: 1
 
    * - chain
-     - registers, release build 3
-     - inverting, release build 3
+     - registers, release build 7
+     - inverting, release build 7
    * - 2t, of tile t
      - 1,135
      - yes
@@ -178,15 +178,15 @@ Scan chains 2t and 2t + 1 belong to tile t. The chains of the tiles in columns 0
 Tile pins
 ~~~~~~~~~
 
-The tile's 431 signal pins are on its spine edge, alternately on M3 and M5, grouped by interface so that each group faces the spine register that serves it. The positions below are along that edge in the tile's frame, from the LEF of release build 3.
+The tile's 431 signal pins are on its spine edge, alternately on M3 and M5, grouped by interface so that each group faces the spine register that serves it. The positions below are along that edge in the tile's frame, from the LEF of release build 7.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - layers
-     - from x, release build 3
-     - to x, release build 3
+     - from x, release build 7
+     - to x, release build 7
    * - ``smp_code``, ``smp_win``
      - M3, M5
      - 1.044 um
@@ -257,9 +257,9 @@ Supply mesh
 
    * - layer
      - direction
-     - width, release build 6
-     - pitch of each net, release build 6
-     - straps of each net, release build 6
+     - width, release build 7
+     - pitch of each net, release build 7
+     - straps of each net, release build 7
    * - M9
      - vertical, full die height
      - 1.6 um
@@ -291,14 +291,14 @@ VDD and VSS straps alternate on M8 and M9, so straps of the two nets are 2.7 um 
 Bump plan
 ~~~~~~~~~
 
-The chip must feed the macro from bumps placed as the block specification states (section Power). Each rail has a 16 um pad every 43.2 um in both directions, and the VSS pads stand 10.8 um west of and 21.6 um above the VDD pads. In release build 6 the VDD pads fall on 18 and the VSS pads on 29 of the 74 M9 straps of their rail, and the top's IR analysis feeds each strap under a pad over the length of the pad, with the positions below.
+The chip must feed the macro from bumps placed as the block specification states (section Power). Each rail has a 16 um pad every 43.2 um in both directions, and the VSS pads stand 10.8 um west of and 21.6 um above the VDD pads. In release build 7 the VDD pads fall on 18 and the VSS pads on 29 of the 74 M9 straps of their rail, and the top's IR analysis feeds each strap under a pad over the length of the pad, with the positions below.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - VDD, release build 6
-     - VSS, release build 6
+     - VDD, release build 7
+     - VSS, release build 7
    * - bumps
      - 63
      - 60
@@ -341,13 +341,13 @@ Insertion is measured from the ``clk`` pin through both levels by the flat timin
 
    * - figure
      - limit
-     - release build 3
+     - release build 7
    * - SS, block pin to tile clock pin, earliest
      -
-     - 262.4 ps
+     - 258.0 ps
    * - SS, block pin to tile clock pin, latest
      - 280 ps
-     - 278.3 ps
+     - 275.2 ps
    * - SS, tile clock pin to tile flops, earliest
      -
      - 170.5 ps
@@ -356,33 +356,33 @@ Insertion is measured from the ``clk`` pin through both levels by the flat timin
      - 191.2 ps
    * - SS, block pin to any flop or SRAM, earliest
      -
-     - 428.4 ps
+     - 411.3 ps
    * - SS, block pin to any flop or SRAM, latest
      - 590 ps
-     - 508.5 ps
+     - 496.6 ps
    * - SS, block pin to any flop or SRAM, mean
      -
-     - 456.8 ps
+     - 452.2 ps
    * - SS, skew over the flops of both levels
      - 100 ps
-     - 77.6 ps
+     - 66.3 ps
    * - FF, block pin to any flop or SRAM, earliest
      -
-     - 275.0 ps
+     - 264.3 ps
    * - FF, block pin to any flop or SRAM, latest
      - 590 ps
-     - 319.6 ps
+     - 313.2 ps
    * - FF, block pin to any flop or SRAM, mean
      -
-     - 293.4 ps
+     - 292.7 ps
    * - FF, skew over the flops of both levels
      - 100 ps
-     - 44.5 ps
+     - 45.1 ps
    * - SS, port registers from the top's mean arrival (sign-off)
      - 44.45 ps
-     - 43.6 ps
+     - 35.6 ps
 
-The earliest pin is ``delayed_sample[5]_reg`` in the spine, the latest flop at both corners is ``out_data[212]_reg``, and the latest pin at the slow corner is the write clock of SRAM 2.
+At the slow corner the earliest pin is ``g_ram[1].u_ram.write_data[0]_reg``, an input register of SRAM 1, the latest flop is ``delayed_sample[127]_reg``, and the latest pin is the read clock of SRAM 0. The column taps are SLVT buffers, which keeps the tile clock pins under their budget.
 
 Ports against the outside clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -394,39 +394,39 @@ The front end launches ``in_valid``, ``in_type`` and ``in_data`` at most 356 ps 
 
    * - figure
      - limit
-     - release build 3
+     - release build 7
    * - SS, outside clock latency
      -
      - 590.0 ps
    * - SS, front end to input registers, setup slack
      - 0 ps
-     - +4.9 ps
+     - +24.1 ps
    * - SS, front end to input registers, hold slack
      - 0 ps
-     - +209.4 ps
+     - +227.9 ps
    * - SS, output registers to demapper, setup slack
      - 0 ps
-     - +147.3 ps
+     - +163.3 ps
    * - SS, output registers to demapper, hold slack
      - 0 ps
-     - +43.3 ps
+     - +50.6 ps
    * - FF, outside clock latency, scaled
      -
-     - 379.0 ps
+     - 381.9 ps
    * - FF, front end to input registers, setup slack
      - 0 ps
-     - +169.1 ps
+     - +191.3 ps
    * - FF, front end to input registers, hold slack
      - 0 ps
-     - +129.0 ps
+     - +135.4 ps
    * - FF, output registers to demapper, setup slack
      - 0 ps
-     - +265.8 ps
+     - +321.0 ps
    * - FF, output registers to demapper, hold slack
      - 0 ps
-     - +2.3 ps
+     - +5.5 ps
 
-The input setup margin is smallest at the write-data registers of SRAM 3 (``g_ram[3].u_ram.write_data[19]_reg``), the farthest from the west pins. The output hold margin at the fast corner (``out_data[46]``) rests on the late clock of the output registers. Both margins are small. A chip whose front end or demapper clock differs from 590 ps must rerun the flat timing check with that latency.
+The input setup margin is smallest at the write-data registers of SRAM 1 (``g_ram[1].u_ram.write_data[35]_reg``), behind the decode of ``in_type``. The output hold margin at the fast corner (``out_data[52]``) is repaired by the ECO stage against the demapper's clock. Both margins are small. A chip whose front end or demapper clock differs from 590 ps must rerun the flat timing check with that latency.
 
 Setup and hold
 ~~~~~~~~~~~~~~
@@ -438,7 +438,7 @@ Sign-off times each level with 5% OCV and extracted parasitics. The top's sign-o
 
    * - figure
      - limit
-     - release build 3
+     - release build 7
    * - tile, setup slack at SS
      - 0 ps
      - +39.4 ps
@@ -447,16 +447,16 @@ Sign-off times each level with 5% OCV and extracted parasitics. The top's sign-o
      - +8.0 ps
    * - top sign-off, setup slack at SS
      - 0 ps
-     - +17.8 ps
+     - +22.9 ps
    * - top sign-off, hold slack at FF
      - 0 ps
      - +4.8 ps
    * - flat, setup slack at SS
      - 0 ps
-     - +14.2 ps
+     - +25.4 ps
    * - flat, hold slack at FF
      - 0 ps
-     - +1.8 ps
+     - +2.1 ps
 
 Latency
 -------
@@ -473,7 +473,7 @@ Slot n of the input is presented in cycle n, and output slot n carries its resul
    * - input port to output port
      - 32 cycles
      - 27 cycles
-     - release build 3, top sign-off bench
+     - release build 7, top sign-off bench
    * - second slicer's error to new model taps in every tile
      - 16 cycles
      - 8 cycles
@@ -483,7 +483,7 @@ Slot n of the input is presented in cycle n, and output slot n carries its resul
      - 6 cycles
      - ``make tap-delay``, frozen RTL
 
-A configuration packet acts part-way along the pipeline, so a write can change data words that entered before it. The cycle from which each register holds a new value, and the first data word that uses it, are given in the interface description (section Timing of configuration). The bench's configuration and adaptation cases check them against the reference model, and pass on the RTL and on the synthesized and routed netlists in release build 3.
+A configuration packet acts part-way along the pipeline, so a write can change data words that entered before it. The cycle from which each register holds a new value, and the first data word that uses it, are given in the interface description (section Timing of configuration). The bench's configuration and adaptation cases check them against the reference model, and pass on the RTL and on the synthesized and routed netlists in release build 7.
 
 Reset and start-up
 ------------------
@@ -501,8 +501,8 @@ The broadcast fanout check (``make check-tile``, ``make check-top``) counts the 
    * - level
      - group
      - limit
-     - registers, release build 3
-     - worst fanout, release build 3
+     - registers, release build 7
+     - worst fanout, release build 7
    * - tile
      - tap
      - 24
@@ -527,14 +527,14 @@ The broadcast fanout check (``make check-tile``, ``make check-top``) counts the 
      - configuration
      - 24
      - 232
-     - 16
+     - 15
    * - top
      - reset
      - 24
      - 158
      - 23
 
-The worst registers are the tile's model-tap bit ``tap_q[77]``, its configuration data bit ``cfg_data_q[2]`` and its reset leaves, and at the top the rounded model taps that feed the eight column copies, the configuration bus copy inside the LMS update (``u_lms.bus_data[15]``) and the five reset leaves of the gradient total.
+The worst registers are the tile's model-tap bit ``tap_q[77]``, its configuration data bit ``cfg_data_q[2]`` and its reset leaves, and at the top the rounded model taps that feed the eight column copies, the configuration bus copy inside the LMS update (``u_lms.bus_data[11]``) and the five reset leaves of the gradient total.
 
 Each copy is a register of the RTL, kept through synthesis. Sign-off's equivalence checks prove the registers of each level's routed netlist equal to its synthesized netlist and to the RTL, so no register is cloned in placement. The copies are these:
 
@@ -577,7 +577,7 @@ Power is taken by sign-off at the typical corner on the workload run of the top 
    :header-rows: 1
 
    * - part
-     - release build 3
+     - release build 7
    * - each tile
      - 10.19 mW
    * - sixteen tiles
@@ -585,9 +585,9 @@ Power is taken by sign-off at the typical corner on the workload run of the top 
    * - four SRAMs
      - 32.9 mW
    * - the top's own cells
-     - 30.3 mW
+     - 30.6 mW
    * - block
-     - 226.1 mW
+     - 226.4 mW
 
 The parts are rounded.
 
@@ -602,9 +602,9 @@ The 3% limit for each rail is shared out as 0.8% in the tile and 2.2% in the top
    * - level
      - rail
      - limit
-     - drop, release build 3
-     - drop in mV, release build 3
-     - verdict, release build 3
+     - drop, release build 7
+     - drop in mV, release build 7
+     - verdict, release build 7
    * - tile
      - VDD
      - 0.8%
@@ -620,17 +620,17 @@ The 3% limit for each rail is shared out as 0.8% in the tile and 2.2% in the top
    * - top
      - VDD
      - 2.2%
-     - 3.23%
-     - 22.6 mV
-     - fail
+     - 1.042%
+     - 7.29 mV
+     - pass
    * - top
      - VSS
      - 2.2%
-     - 2.64%
-     - 18.5 mV
-     - fail
+     - 0.944%
+     - 6.61 mV
+     - pass
 
-The top's worst points are SRAM 2 (VDD) and SRAM 1 (VSS) in the spine, whose M4 rails are fed through M5 straps. With the tile's drop added, both rails exceed 3% in release build 3.
+The top's worst points are SRAM 2 (VDD) and SRAM 1 (VSS) in the spine. With the tile's drop added, the worst rail stays at 1.43% (VSS) of the 3% budget. runs/top_ir.rst shows the drop map.
 
 Size
 ----
@@ -640,88 +640,63 @@ Size
 
    * - figure
      - limit
-     - tile, release build 3
-     - top, release build 3
-     - both levels, release build 3
+     - tile, release build 7
+     - top, release build 7
+     - both levels, release build 7
    * - synthesized cells
      -
      - 23,954
-     - 17,942
-     - 401,206
+     - 17,933
+     - 401,197
    * - logic cells, buffers and ties aside (sign-off's count)
      -
      - 22,957
-     - 17,346
-     - 384,658
+     - 17,334
+     - 384,646
    * - placed cells
      -
      - 25,149
-     - 28,854
-     - 431,238
+     - 28,811
+     - 431,195
    * - SLVT cells
      -
      - 1,066
-     - 1,025
-     - 18,081
+     - 837
+     - 17,893
    * - SLVT share
      - 35%
      - 4.2%
-     - 3.6%
-     - 4.2%
+     - 2.9%
+     - 4.1%
    * - utilization
      - about 60% (tile)
      - 58.7%
      - 82.5%
      -
 
-The figures for both levels count each tile sixteen times. The top's utilization counts the tiles and SRAMs as placed area over the die. The top's 4,046 um2 of standard cells fill 20.6% of the 19,665 um2 of rows in the spine.
+The figures for both levels count each tile sixteen times. The top's utilization counts the tiles and SRAMs as placed area over the die. The top's 4,064 um2 of standard cells fill 20.7% of the 19,665 um2 of rows in the spine.
 
 Open misses
 -----------
 
-The top's sign-off in release build 3 fails these checks besides static IR drop. Each stands in the project's pending list with its cause.
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - limit
-     - release build 3
-   * - clock slew at TT, worst pin
-     - 60 ps
-     - 83.9 ps
-   * - clock slew at TT, pins over the limit
-     - 0
-     - 40
-   * - signal slew at SS, worst pin
-     - 160 ps
-     - 182.4 ps
-   * - signal slew at SS, pins over the limit
-     - 0
-     - 16
-   * - DRC markers of rule M6.W.3 on the clock trunk
-     - 0
-     - 8
-   * - DRC markers of rule M7.W.3 on the clock trunk
-     - 0
-     - 2
+None at either level in release build 7. The sign-off misses of release build 3 (clock slew at TT, signal slew at SS, DRC on the trunk and static IR drop of the top) and the port skew and routing misses of release builds 5 and 6 were closed at their causes, as runs/release.rst records.
 
 What is not checked or is an estimate
 -------------------------------------
 
-Sign-off runs the DRC deck on a random draw of windows, so part of each die was not checked in release build 3. Markers in rules that stock blocks of the kit also break are counted but not judged.
+Sign-off runs the DRC deck on a random draw of windows, so part of each die was not checked in release build 7. Markers in rules that stock blocks of the kit also break are counted but not judged.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - windows checked, release build 3
-     - windows in the die, release build 3
-     - markers not judged, release build 3
+     - windows checked, release build 7
+     - windows in the die, release build 7
+     - markers not judged, release build 7
    * - top
      - 255
      - 1,271
-     - 138,481
+     - 230,815
    * - tile
      - 36
      - 65
@@ -739,8 +714,6 @@ Sign-off runs the DRC deck on a random draw of windows, so part of each die was 
 - The demapper's hold time is taken as 0 ps, and the outside clock at the fast corner is scaled from the macro's insertion rather than given.
 - Equivalence was proven with ``scan_en`` at 0 only.
 - The analysis feeds the top from ideal sources at the bump pads, with no bump or package resistance.
-- The chip must time the macro from its netlist and SPEF with the tile's Liberty views, because the top has none.
-- During release build 3 the checkout moved from commit ace72dd to 2b640cf while the top was in detailed routing. Only the bump plan stage reran, and the top's sign-off read the new configuration.
 
 Views
 -----
@@ -807,15 +780,15 @@ View check
      - all SDC files in the views folders
      - none sources or opens a file
 
-Both sides of the routed comparison are timed by the same engine from the same data, so its limit only allows for the five decimals of the Liberty file and the interpolation of the load table. Flat timing drives ``clk`` and the data ports through the driving cell of the constraints, which the models leave out, and in release build 3 this made flat arrivals up to 4 ps later. The flat limit allows 1% of the 590 ps insertion. The check was seen to fail on a LEF with one pin removed, on the FF model put in place of the SS model under the SS library name (at both levels), on a tile model written with the driving cell, and on a functional SDC with a misspelled port pattern and a ``source`` line.
+Both sides of the routed comparison are timed by the same engine from the same data, so its limit only allows for the five decimals of the Liberty file and the interpolation of the load table. Flat timing drives ``clk`` and the data ports through the driving cell of the constraints, which the models leave out, and in release build 7 this made flat arrivals up to 5 ps later. The flat limit allows 1% of the 590 ps insertion. The check was seen to fail on a LEF with one pin removed, on the FF model put in place of the SS model under the SS library name (at both levels), on a tile model written with the driving cell, and on a functional SDC with a misspelled port pattern and a ``source`` line.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - tile, release build 3
-     - top, release build 3
+     - tile, release build 7
+     - top, release build 7
    * - largest difference from the routed timing, SS, TT and FF
      - 0.5 ps
      - 0.00 ps
@@ -823,25 +796,25 @@ Both sides of the routed comparison are timed by the same engine from the same d
    * - largest difference from flat timing, SS and FF
      - 6 ps
      -
-     - 4.0 ps
+     - 5.0 ps
    * - late minus early clock-to-output, SS
      -
      - 14.9 ps
-     - 20.1 ps
+     - 21.0 ps
    * - late minus early clock-to-output, TT
      -
      - 10.1 ps
-     - 14.7 ps
+     - 15.1 ps
    * - late minus early clock-to-output, FF
      -
      - 7.4 ps
-     - 11.1 ps
+     - 11.6 ps
    * - endpoints and ports that the shift SDC leaves unconstrained in OpenSTA
      -
      - 219
      - 248
 
-These views were written from the routed databases of release build 3 after that build.
+These views were written from the routed databases of release build 7 by its ``make signoff``.
 
 What the views do not cover
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

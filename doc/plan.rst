@@ -295,7 +295,7 @@ The column copies, the LMS bus copy and the step copies are part of the architec
 
 The tile's tap copy is the only one chosen from a placed design. The fanout check on the routed tile of run tile-5 found twelve ``tap_q`` registers over the limit, worst 29 loads, all of them bits 2 and 3 of a low coefficient nibble, which feed the most product terms of the channel model. The low product was rewritten as four shifted rows, and a kept second copy of those 20 bits, on a reset leaf of its own, drives the upper seven bits of rows 2 and 3 while ``tap_q`` drives the lower seven. The sum is the same, so the model and the bench did not change. The worst tap register then drove 17 loads at the next global route and in the routed tile of run tile-6 (commit 3ec68f7, the RTL freeze). No copy was chosen from a timing report.
 
-Sign-off's ``equiv`` check proves the final netlist of each level equal to its synthesized netlist, and its ``rtl`` check proves it equal to the RTL, output by output and register by register (next state, clock and reset). Both passed at both levels in release build 3 (run records, Release builds), with ``scan_en`` held at 0. The registers of each final netlist match those of its synthesized netlist one for one, 2,269 in the tile and 4,729 in the top, and the fanout check finds every copy of the table in the routed databases.
+Sign-off's ``equiv`` check proves the final netlist of each level equal to its synthesized netlist, and its ``rtl`` check proves it equal to the RTL, output by output and register by register (next state, clock and reset). Both passed at both levels in release build 3 and again in release build 7, the build of release 1.0 (run records, Release builds), with ``scan_en`` held at 0. The registers of each final netlist match those of its synthesized netlist one for one, 2,269 in the tile and 4,729 in the top, and the fanout check finds every copy of the table in the routed databases.
 
 Floorplan
 ---------

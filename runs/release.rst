@@ -230,3 +230,41 @@ The ECO stage (runs/excerpts/release6_eco.txt) changed 59 cells: slew violations
 
 Release 1.0 is not cut from this build. Builds started from commits cc23202, 747ae10, 17a0086, c7e4f24, 429a167 and 14b286d were stopped within their first hour, each when a finding above changed its commit. Excerpts: runs/excerpts/release6_*.
 
+Release 1.0 (release build 7)
+-----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 095e0a2, started 02:48 (UTC, 24 December) and ended 04:51 with status 0. Both levels give SIGNOFF PASS from this one build, and release 1.0 is cut from commit 095e0a2. runs/signoff.csv is recorded from it.
+
+Stage times (from the databases' times): tile to GDS 02:48 to 03:00, tile sign-off to 03:10; top floorplan and grid 03:02, scan 03:10, placement 03:26, trunk 03:27, clock tree 03:30, global route 03:34, detailed route 04:02 (28 minutes on 8 threads), ECO stage 04:02 to 04:15, fill and GDS 04:17, top sign-off to 04:50 (drc 29 minutes), views to 04:51.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - ``signoff run signoff/ssbic_tile.toml``
+     - SIGNOFF PASS ssbic_tile: 27 passed; setup +39.4 ps (SS), hold +8.0 ps (FF), 10.19 mW
+   * - ``signoff run signoff/ssbic_tile.toml --release`` (own --out)
+     - SIGNOFF PASS ssbic_tile: 28 passed
+   * - ``signoff run signoff/ssbic.toml``
+     - SIGNOFF PASS ssbic: 29 passed; setup +22.9 ps (SS, ``out_data[118]``), +50.1 ps register to register, hold +4.8 ps (FF), port skew 35.6 ps against 44.45 ps (0 of 549 port registers over), clock slew 46.4 ps against 60 ps (TT), IR drop 1.042% (VDD) and 0.944% (VSS) against 2.2%, 226.4 mW, routing and LVS with 0 violations, DRC on 255 of 1,271 windows with nothing judged, mutants 96.7%
+   * - ``signoff run signoff/ssbic.toml --release`` (own --out)
+     - SIGNOFF PASS ssbic: 30 passed
+   * - ``make flat-timing``
+     - FLAT TIMING PASS: setup +25.4 ps (SS), hold +2.1 ps (FF), insertion 411.3 to 496.6 ps (SS, mean 452.2 ps; 292.7 ps at FF), skew 66.3 ps; against the front end's and demapper's clock input setup +24.1 ps (SS) and +191.3 ps (FF), output hold +50.6 ps (SS) and +5.5 ps (FF)
+   * - ``make check-tile``
+     - pass: scan shift of both chains, Vt mix, broadcast fanout
+   * - ``make check-top``
+     - pass: Vt mix 2.9% SLVT of 28,811 cells, broadcast fanout 23 (limit 24; reset 23, configuration 15, taps 10), scan shift of the four top chains
+   * - ``make check-views``
+     - VIEWS PASS for ``ssbic_tile`` and ``ssbic``: pins, routed timing of each corner within 0.00 ps, the top's Liberty port timing within 5.0 ps of flat timing at SS and FF, and the hand-off SDC of each mode read alone
+   * - ``bash .ci/run`` on a clean clone of 095e0a2 with an empty HOME
+     - 9 passed, 0 failed
+
+The routed top's tile clock pins are at 258.0 to 275.2 ps against the 280 ps budget, its flops at 408.8 to 475.1 ps and the SRAM clock pins at 479.8 to 494.1 ps (flow report, runs/excerpts/release7_clock.txt); release build 6 had the tile pins at up to 281.4 ps before the taps were SLVT. The ECO stage (runs/excerpts/release7_eco.txt) met DRT-1231 on ``delayed_sample[69]_reg/SE`` in its first session and routed in its second, 1,225 violations to 0 in seven iterations, with 88 obstructions beside the trunk and no clock net rerouted. It changed 106 cells: slew violations 12 to 0 (SS), hold at FF -0.4 to +4.8 ps, output hold against the demapper's clock at FF -7.1 to +5.3 ps as the ECO reads it with its 6 ps margin (+5.5 ps in flat timing), input setup against the front end's clock +24.7 to +24.8 ps. The drop map is runs/top_drop_map_release7.png (runs/top_ir.rst).
+
+Worst paths: runs/excerpts/release7_top_setup.txt and release7_top_hold.txt (top), release7_tile_setup.txt and release7_tile_hold.txt (tile). The picture runs/top_routed.png is of this build. Excerpts: runs/excerpts/release7_*.
+
+Not checked: the DRC deck on the 1,016 windows of the top and 29 of the tile that sign-off's draw left out; the SRAMs' timing, which rests on their typical-only view and its derate; the power and IR drop of the SRAMs, which rest on their view and the stated macro power.
+

@@ -242,6 +242,15 @@ Each row is one run of the flow. Slack is at the slow corner (SS, 0.63 V, 100 C)
      -
      - 0 at the router's end
      - 871 violations at the start, 0 after four iterations, no clock net rerouted; the ECO wire of the short moved 224 nm clear of the trunk; sign-off's routing check passed after fill
+   * - release-7 (release 1.0)
+     - 095e0a2
+     - both levels to GDS with the ECO stage; SIGNOFF PASS at both levels
+     - +22.9 (top)
+     - 0
+     - +4.8 (top, FF)
+     - none
+     - 0
+     - top 28,811 placed cells, 4,064 um2; port skew 35.6; flat skew 66.3; tile clock pins to 275.2 ps; IR 1.042%; 226.4 mW
 
 The placed tile runs time register to register with a quick clock tree built in the report session. The top runs use an ideal clock and the tile's slow-corner view from its placed database, so they are estimates until the top is built on the routed tile's views. Run tile-5 gives the sign-off figures: setup at SS, hold at FF.
 

@@ -2,19 +2,19 @@ name,figure,value
 ssbic,bench_cycles,3635
 ssbic,bench_latency_cycles,27
 ssbic,bench_symbols_per_cycle,16
-ssbic,cell_area_um2,4046.08
+ssbic,cell_area_um2,4064.44
 ssbic,core_area_um2,123728
 ssbic,die_area_um2,123728
 ssbic,excepted_endpoints,4
 ssbic,exceptions,6
-ssbic,hold_slack_ns,0.00476
+ssbic,hold_slack_ns,0.004783
 ssbic,max_delays_ns,0.889
 ssbic,period_ns,0.889
-ssbic,power_mw,226.109
-ssbic,setup_slack_ns,0.017769
-ssbic,synth_cells,17942
+ssbic,power_mw,226.434
+ssbic,setup_slack_ns,0.022906
+ssbic,synth_cells,17933
 ssbic,timed_endpoints,29874
-ssbic,wire_length_um,546148
+ssbic,wire_length_um,545309
 ssbic_tile,bench_cycles,3635
 ssbic_tile,bench_latency_cycles,27
 ssbic_tile,bench_symbols_per_cycle,16

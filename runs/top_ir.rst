@@ -55,3 +55,8 @@ Release build 4 (commit b4d8cdc), with trial C's grid built by the flow and rout
 Release build 5 (fresh clone of 6aebf18, ECO stage and after at 2c00909) gave 1.042% on VDD at SRAM 2 and 0.944% on VSS at SRAM 1; the next worst points are SRAM 3 (0.895%) and SRAM 0 (0.869%) on VDD. Drop map, same scale:
 
 .. image:: top_drop_map_release5.png
+
+Release build 7 (release 1.0, commit 095e0a2) gave 1.042% (7.29 mV) on VDD at SRAM 2 and 0.944% (6.61 mV) on VSS at SRAM 1 in sign-off's IR check; the next worst VDD points are SRAM 3 (0.895%) and SRAM 0 (0.869%). Drop map, same scale:
+
+.. image:: top_drop_map_release7.png
+
