@@ -23,7 +23,7 @@ export SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER
 export FLOW_DIR := $(CURDIR)/flow
 
 .PHONY: check-tile reset-x tap-delay all synth-tile place-tile cts-tile global-route-tile route-tile report-tile gds-tile synth-top cells ci-flow check-stage check-floorplan clean-tile clean-top FORCE
-all: gds-tile report-tile tile-views gds-top report-top top-views
+all: gds-tile report-tile tile-views gds-top report-top top-views eco eco-views
 
 # kit liberty, unpacked
 $(KIT_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
@@ -338,12 +338,24 @@ signoff-top: $(TOP_NETLIST) $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TILE_VIE
 	$(SIGNOFF) run signoff/ssbic.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The top's run needs the tile's, and is made whatever the tile's verdict.
-# The hand-off views of both levels follow.
+# The hand-off views of both levels follow, then the ECO'd top. Its sign-off
+# and views are made only on a finished ECO build, because a failed edit
+# session would otherwise run again for each of them.
 signoff:
 	@$(MAKE) --no-print-directory signoff-tile; tile=$$?; \
 	  $(MAKE) --no-print-directory signoff-top; top=$$?; \
 	  $(MAKE) --no-print-directory tile-views top-views; views=$$?; \
-	  echo "signoff: tile exit $$tile, top exit $$top, views exit $$views"; \
-	  test $$tile -eq 0 && test $$top -eq 0 && test $$views -eq 0
+	  $(MAKE) --no-print-directory eco; eco=$$?; \
+	  eco_signoff="not run"; eco_views="not run"; \
+	  if test $$eco -eq 0; then \
+	    $(MAKE) --no-print-directory signoff-eco; eco_signoff=$$?; \
+	    $(MAKE) --no-print-directory eco-views; eco_views=$$?; \
+	  fi; \
+	  echo "signoff: tile exit $$tile, top exit $$top, views exit $$views, eco exit $$eco," \
+	    "eco sign-off exit $$eco_signoff, eco views exit $$eco_views"; \
+	  test $$tile -eq 0 && test $$top -eq 0 && test $$views -eq 0 && test $$eco -eq 0 && \
+	    test "$$eco_signoff" = 0 && test "$$eco_views" = 0
 
 .PHONY: signoff signoff-tile signoff-top signoff-supply
+
+include eco/eco.mk

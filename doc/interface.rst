@@ -175,8 +175,26 @@ Complex values hold the real part in the upper byte and the imaginary part in th
      - 9:0
      - 160
      - subtracted from the beat magnitude before the remix
+   * - 0x33
+     - adaptation status
+     - 9:0
+     - 0
+     - bit a is set when accumulator 0x20 + a reaches a limit by adaptation, and a write clears each bit that is 1 in its data
 
 The model tap j that the channel model uses is the accumulator rounded to 8 bits, ``sat8(rnd(A_j, 8))``, formed separately for the real and imaginary parts.
+
+Adaptation status
+-----------------
+
+The adaptation status register (0x33) tells the firmware which accumulators have run into the limits of their range, so that it can freeze adaptation and load the model taps again. Bit a belongs to accumulator a (address 0x20 + a), and bits 15 to 10 read as 0.
+
+- Bit a is set when accumulator a takes an adaptation update that leaves it at 0x7FFF or 0x8000. It is set in the same cycle in which the accumulator holds that value, and it stays set until a write clears it, however the accumulator moves afterwards.
+- An update that is not taken sets nothing: adaptation frozen (control bit 0), or the accumulator written in the same cycle. A write of 0x7FFF or 0x8000 to an accumulator sets nothing either.
+- Every cycle in which adaptation is not frozen is an update, with a zero gradient for a slot that is not a data word. An accumulator that holds a limit, written or reached earlier, therefore sets its bit at the next such cycle that does not write it, so a written limit stays unseen only while adaptation is frozen.
+- A write to 0x33 clears each bit that is 1 in its data and leaves the others. Writing 0 changes nothing.
+- Reset clears every bit.
+
+Release 1.0 (commit 095e0a2) did not have this register: 0x33 was unlisted there and read as 0.
 
 Timing of configuration
 -----------------------
@@ -207,10 +225,14 @@ Slots are numbered by the cycle in which they are presented at the input pins. A
    * - adaptation step, control bit 0 (freeze)
      - n + 4
      - the update made by the gradient of word n - 26
+   * - adaptation status (a clearing write)
+     - n + 4
+     - not used by data words
 
 A read in slot n returns:
 
 - for a model accumulator, its value in cycle n + 4, after that cycle's update or write;
+- for the adaptation status, its bits in cycle n + 4, the same cycle as for an accumulator, so that a read of an accumulator and a read of the status in one slot see the same updates;
 - for every other register, the value written by the latest write packet before slot n, or the reset value.
 
 Where accesses meet on one register:
@@ -218,6 +240,9 @@ Where accesses meet on one register:
 - a write and a read in one packet cannot happen, because a packet carries one operation;
 - a write to an accumulator in the same cycle as an adaptation update of it takes the written value, and the update is discarded for that accumulator only;
 - a read of an accumulator in slot n sees a write from slot n - 1 or earlier, because the write lands in cycle n + 3 at the latest;
+- a read of the adaptation status in slot n sees a clearing write from slot n - 1 or earlier, because the clear lands in cycle n + 3 at the latest, and it sees every bit that an update set in cycle n + 4 or before and no later write cleared;
+- a clearing write to the status that lands in the same cycle as an update that sets one of the bits it clears leaves that bit set, so that no event is lost, and clears the other bits;
+- a write to an accumulator in the cycle of a saturating update of that accumulator sets no bit, because the update is discarded;
 - a read of any other register in slot n sees a write from slot n - 1.
 
 Model-tap adaptation
