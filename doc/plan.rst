@@ -449,6 +449,6 @@ The script works on the final top database in the sessions of the top's own ECO 
 
 New cells are placed at the mean of the cells they join and legalized with every start cell locked, so no start cell moves, changes size or leaves. Fillers are taken out for the edits and put back in the fill stage.
 
-The planned change is 20 registers and 190 gates: the decoder strobe (5), the bus decode for the status write and the accumulator writes (21), the answer select (4), and for each accumulator the taken condition, a limit detector of 12 gates on the 16 outputs with the taken register, the status bit, its next state and its answer (16). The sign-off configuration of the ECO'd top (signoff/ssbic_eco.toml) bounds the change at 300 cells added, which leaves 90 for repair buffers, and 500 nets rerouted. About 250 start nets gain or lose a pin (160 accumulator outputs, the 27 bus, strobe and address outputs, the 11 old D nets, two reset leaves, up to 20 clock leaves and 20 scan enable nets, and the scan link), and the bound allows as many again for nets that the router moves to make room.
+The planned change is 20 registers and 190 gates: the decoder strobe (5), the bus decode for the status write and the accumulator writes (21), the answer select (4), and for each accumulator the taken condition, a limit detector of 12 gates on the 16 outputs with the taken register, the status bit, its next state and its answer (16). The sign-off configuration of the ECO'd top (signoff/ssbic_eco.toml) bounds the change at 300 cells added, which leaves 90 for repair buffers, and 800 nets rerouted. Sign-off counts every net that the ECO routes: the new cells' own nets (at most 300, one for each added cell), about 250 start nets that gain or lose a pin (160 accumulator outputs, the 27 bus, strobe and address outputs, the 11 old D nets, two reset leaves, up to 20 clock leaves and 20 scan enable nets, and the scan link), and as many again for nets that the router moves to make room. A first bound of 500 left out the new cells' own nets, and run eco-1 counted 565 (runs/eco.rst).
 
 The held status bits reset from the adaptation's control leaf, which then drives ten more registers. The broadcast fanout check on the ECO'd top holds every reset leaf to the 24-load limit.

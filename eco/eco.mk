@@ -132,7 +132,7 @@ $(ECO_PICTURE): $(ECO_DIR)/stamps/picture
 
 eco-top: $(ECO_FINAL_ODB) $(ECO_REPORTS)/final_timing.txt $(ECO_GDS) $(ECO_PICTURE)
 
-eco: eco-source eco-synth eco-top
+eco: eco-source eco-synth eco-top eco-picture
 
 # hand-off views: abstract LEF, routed netlist and SPEF
 ECO_VIEWS_DIR := $(ECO_DIR)/views
@@ -218,3 +218,19 @@ check-views-eco: $(TILE_VIEWS) $(ECO_HANDOFF) $(ECO_MODE_SDCS) $(ECO_LIBS)
 	  --flat-logs $(ECO_FLAT_BUILD)/slow.log $(ECO_FLAT_BUILD)/fast.log
 
 .PHONY: eco eco-source eco-synth eco-top eco-views signoff-eco flat-timing-eco check-top-eco check-views-eco
+
+# picture of the new cells on the routed top
+ECO_CELLS_PICTURE := $(ECO_REPORTS)/eco_cells.png
+
+$(ECO_DIR)/stamps/cells_picture: $(ECO_FINAL_ODB)
+$(ECO_DIR)/stamps/cells_picture: STAGE_INPUTS = $(ECO_FINAL_ODB) $(ECO_REPORTS)/eco_changes.txt eco/picture_boxes.py flow/common/picture.py
+$(ECO_DIR)/stamps/cells_picture: STAGE_SETTINGS =
+
+$(ECO_CELLS_PICTURE): $(ECO_DIR)/stamps/cells_picture
+	$(OPENROAD) -python -exit eco/picture_boxes.py $(ECO_FINAL_ODB) $(ECO_REPORTS)/eco_changes.txt $(ECO_DIR)/eco_cells.tsv \
+	  > $(ECO_DIR)/logs/6_cells_picture.log 2>&1
+	$(KLAYOUT_PYTHON) flow/common/picture.py $(ECO_DIR)/eco_cells.tsv $@ 900 >> $(ECO_DIR)/logs/6_cells_picture.log 2>&1
+
+eco-picture: $(ECO_CELLS_PICTURE)
+
+.PHONY: eco-picture

@@ -13,13 +13,14 @@ start = "build/top/final.odb"
 keep = ["ports", "pins", "outline", "placement"]
 reason = "the register is added to the signed-off layout, so its ports, pin shapes, outline and placed cells stay as built"
 
+# bounds of the change, derived in the plan (Adaptation status ECO)
 [[goal]]
 figure = "cells_added"
 max = 300
 
 [[goal]]
 figure = "nets_rerouted"
-max = 500
+max = 800
 
 [[mode]]
 name = "func"
