@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements, by working concrete cases through it. A second review of the plan added S1 and S2. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Where the covering test or run does not exist yet, the row says so, and the README lists it as open.
+The plan was reviewed before design work against the requirements, by working concrete cases through it. A second review of the plan added S1 and S2. The adaptation status change after release 1.0 was reviewed against the released design, which gave E1 to E5. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Where the covering test or run does not exist yet, the row says so, and the README lists it as open.
 
 .. list-table::
    :header-rows: 1
@@ -77,3 +77,28 @@ The plan was reviewed before design work against the requirements, by working co
      - high
      - Each tile's power comes from the workload through the top testbench and is applied in the top's IR analysis at the tile's via stacks. A run in which any tile has no load fails.
      - Sign-off's IR check of the top, which counts each tile with the power of its own sign-off run (10.19 mW) and each SRAM with its view's 6.2 mW plus the 2 mW of the specification, fed at the bump plan. Release build 4: 1.056% (VDD) and 0.944% (VSS) against 2.2%; release build 5: 1.042% (VDD) and 0.944% (VSS); release build 7 (release 1.0): 1.042% (VDD) and 0.944% (VSS) (runs/release.rst, runs/top_drop_map_release7.png).
+   * - E1
+     - Accumulator 3 saturates, but synthesis kept no overflow or sum net, so setting the bit on "the update saturated" would rebuild ten 17-bit adders and shifters on the one-cycle update loop, loading step bits that already drive 26 to 34 pins.
+     - medium
+     - The bit is set from the limit value and the taken condition, not from the adder. The D pins, the first choice, leave 51 ps of setup slack at SS, so the limit is read at the accumulators' outputs beside a registered taken condition, which gives the same bits in every cycle (plan, Adaptation status ECO).
+     - Bench run ``status`` (each accumulator driven to each limit, bit-exact against the model on RTL and on the ECO'd netlist), and sign-off's ``equiv`` and ``rtl`` on the ECO'd top, which pass in run eco-1 (runs/eco.rst).
+   * - E2
+     - A repair buffer added after the route has no wires, and a route after extraction in one session failed in release 1.0's ECO work.
+     - medium
+     - The ECO keeps the sessions of the top's ECO stage: extraction before the edits, then the edits, repair and incremental route, and extraction and reports in a fresh session.
+     - Sign-off's routing and LVS checks on the ECO'd top, which pass in run eco-1 (0 routing violations, runs/eco.rst).
+   * - E3
+     - Flat timing, the top's own checks and the view checks read release 1.0's databases, so left unchanged they pass and leave the ECO'd top's ports (output hold at FF +5.5 ps in release 1.0) unchecked.
+     - medium
+     - Each check has an ECO target (``flat-timing-eco``, ``check-top-eco``, ``check-views-eco``, ``eco-views``) that reads the ECO'd top's own databases, netlists, SPEF, scan chains and views.
+     - ``make flat-timing-eco`` on run eco-1: output hold +5.6 ps at FF and +51.0 ps at SS, input setup +24.1 ps at SS (runs/eco.rst).
+   * - E4
+     - The routed database before release 1.0's ECO stage lacks its 106 repair cells, and a filler exception in [frozen] matches no change (fillers are not compared), which fails the check.
+     - medium
+     - The ECO starts from the final top database, and [frozen] lists no exception.
+     - Sign-off's frozen check of the ECO configuration: ports, pins, outline and placement unchanged, 222 cells added and none moved or removed in run eco-1 (runs/eco.rst).
+   * - E5
+     - The top's worst reset leaf drives 23 loads in release 1.0, so ten status registers on it would break the 24-load limit.
+     - medium
+     - The held status bits take their reset from the adaptation's control leaf, which drove the freeze and bus strobe registers only. The taken registers need no reset.
+     - ``make check-top-eco`` (broadcast fanout): worst 23 loads against 24 on run eco-1 (runs/eco.rst).

@@ -5,6 +5,46 @@ Rawhide-SSBIC is handed to chip integration as one hard macro, ``ssbic``, which 
 
 Each figure below is in a table whose column or row names the run that produced it. Release build 7 is ``make signoff`` on a clean clone of commit 095e0a2, the commit of release 1.0.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the adaptation status register (address 0x33, interface notes, Adaptation status) as a functional ECO on release 1.0's final top, and the ECO'd top is the macro handed over from then on. The ECO adds 222 cells in the spine and moves, resizes or removes none. Its abstract LEF equals release 1.0's byte for byte, so the outline, pins, layers, blockages, supply mesh and bump plan below hold for both releases, and the tile is the same. Its views are built by ``make eco-views`` into build/eco/views: the LEF, the routed netlist, the SPEF, one SDC for each mode and one Liberty view for each corner.
+
+The ECO'd top's timing at the ports and through both levels, from the flat timing check on run eco-1 (release build 7's databases with the ECO, runs/eco.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (release build 7)
+     - ECO'd top (run eco-1)
+   * - flat setup WNS, SS
+     - +25.4 ps
+     - +25.5 ps
+   * - flat hold WNS, FF
+     - +2.1 ps
+     - +2.1 ps
+   * - insertion, SS
+     - 411.3 to 496.6 ps
+     - 411.3 to 496.6 ps
+   * - skew over the flops of both levels, SS
+     - 66.3 ps
+     - 66.3 ps
+   * - input setup against the front end's clock, SS
+     - +24.1 ps
+     - +24.1 ps
+   * - output hold against the demapper's clock, SS and FF
+     - +50.6 ps and +5.5 ps
+     - +51.0 ps and +5.6 ps
+   * - power on the workload
+     - 226.4 mW
+     - 226.5 mW
+   * - static IR drop, VDD and VSS
+     - 1.042% and 0.944%
+     - 1.042% and 0.944%
+
+The figures in the rest of this document are release build 7's unless a table names another run.
+
 Outline
 -------
 

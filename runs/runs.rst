@@ -251,6 +251,15 @@ Each row is one run of the flow. Slack is at the slow corner (SS, 0.63 V, 100 C)
      - none
      - 0
      - top 28,811 placed cells, 4,064 um2; port skew 35.6; flat skew 66.3; tile clock pins to 275.2 ps; IR 1.042%; 226.4 mW
+   * - eco-1
+     - 0554359
+     - adaptation status ECO on release build 7's final top, routed, filled and signed off; fails only the rerouted-net goal and the record (runs/eco.rst)
+     - +22.3 (top)
+     - 0
+     - +3.8 (top, FF)
+     - none
+     - 0
+     - 222 cells added, 0 moved; 29,033 placed cells, 4,093 um2; port skew 35.8; flat skew 66.3; IR 1.042%; 226.5 mW
 
 The placed tile runs time register to register with a quick clock tree built in the report session. The top runs use an ideal clock and the tile's slow-corner view from its placed database, so they are estimates until the top is built on the routed tile's views. Run tile-5 gives the sign-off figures: setup at SS, hold at FF.
 
