@@ -268,3 +268,45 @@ Worst paths: runs/excerpts/release7_top_setup.txt and release7_top_hold.txt (top
 
 Not checked: the DRC deck on the 1,016 windows of the top and 29 of the tile that sign-off's draw left out; the SRAMs' timing, which rests on their typical-only view and its derate; the power and IR drop of the SRAMs, which rest on their view and the stated macro power.
 
+
+Release build 8 (release 1.1)
+-----------------------------
+
+Commit 1f26d7c, ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone, 10:33 to 13:27 with status 0. It rebuilt release 1.0's tile and top from release 1.0's unchanged RTL and scripts, then the adaptation status ECO on the final top (runs/eco.rst), its sign-off and its views (runs/excerpts/release8_signoff.txt)::
+
+    SIGNOFF PASS ssbic_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ssbic: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS ssbic_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    signoff: tile exit 0, top exit 0, views exit 0, eco exit 0, eco sign-off exit 0, eco views exit 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - finished
+   * - tile to GDS, top synthesis
+     - 10:50
+   * - tile sign-off
+     - 11:03
+   * - top detailed route
+     - 12:04
+   * - top ECO stage, fill (release 1.0's final top)
+     - 12:19
+   * - top sign-off
+     - 12:45
+   * - hand-off views of both levels
+     - 12:49
+   * - adaptation status ECO (edits and route)
+     - 12:59
+   * - ECO'd top's fill, report and GDS
+     - 13:02
+   * - ECO'd top's sign-off
+     - 13:25
+   * - ECO'd top's views, LEF equal to release 1.0's
+     - 13:27
+
+The tile and top figures equal release build 7's, and the ECO's equal run eco-1's: 222 cells added, 0 moved, resized or removed, 565 nets rerouted against the bound of 800, setup +22.1 ps at SS and hold +3.8 ps at FF on the ECO'd top, port skew 35.8 ps, IR drop 1.042% (VDD) and 0.944% (VSS), 226.5 mW (runs/excerpts/release8_eco_signoff.txt). runs/signoff.csv holds this build's figures of all three configurations.
+
+``bash .ci/run`` on a clean clone of 1f26d7c with an empty HOME gave 11 passed, 0 failed, in 36 minutes, with the build running beside it and CI at a lower priority. The ECO's function sign-off took 773 s of that and the top's 905 s. CI was not timed on an idle machine.
+
+The tile's ``signoff run --release`` on this build passed with 28 items.

@@ -254,12 +254,21 @@ Each row is one run of the flow. Slack is at the slow corner (SS, 0.63 V, 100 C)
    * - eco-1
      - 0554359
      - adaptation status ECO on release build 7's final top, routed, filled and signed off; fails only the rerouted-net goal and the record (runs/eco.rst)
-     - +22.3 (top)
+     - +22.1 (ECO'd top)
      - 0
      - +3.8 (top, FF)
      - none
      - 0
      - 222 cells added, 0 moved; 29,033 placed cells, 4,093 um2; port skew 35.8; flat skew 66.3; IR 1.042%; 226.5 mW
+   * - release-8 (release 1.1)
+     - 1f26d7c
+     - release 1.0's tile and top, then the adaptation status ECO; SIGNOFF PASS for ssbic_tile, ssbic and ssbic_eco
+     - +22.1 (ECO'd top)
+     - 0
+     - +3.8 (ECO'd top, FF)
+     - none
+     - 0
+     - as eco-1: 222 cells added, 565 nets rerouted, 29,033 placed cells
 
 The placed tile runs time register to register with a quick clock tree built in the report session. The top runs use an ideal clock and the tile's slow-corner view from its placed database, so they are estimates until the top is built on the routed tile's views. Run tile-5 gives the sign-off figures: setup at SS, hold at FF.
 
