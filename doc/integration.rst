@@ -10,14 +10,14 @@ Release 1.1
 
 Release 1.1 adds the adaptation status register (address 0x33, interface notes, Adaptation status) as a functional ECO on release 1.0's final top, and the ECO'd top is the macro handed over from then on. The ECO adds 222 cells in the spine and moves, resizes or removes none. Its abstract LEF equals release 1.0's byte for byte, so the outline, pins, layers, blockages, supply mesh and bump plan below hold for both releases, and the tile is the same. Its views are built by ``make eco-views`` into build/eco/views: the LEF, the routed netlist, the SPEF, one SDC for each mode and one Liberty view for each corner.
 
-The ECO'd top's timing at the ports and through both levels, from the flat timing check on run eco-1 (release build 7's databases with the ECO, runs/eco.rst):
+The ECO'd top's timing at the ports and through both levels, from the flat timing check on release build 8 (commit 1f26d7c, release 1.1), which gave the same figures as run eco-1 (runs/eco.rst). Release 1.1 gives SIGNOFF PASS for ``ssbic_tile``, ``ssbic`` and the ECO'd top ``ssbic_eco``:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.0 (release build 7)
-     - ECO'd top (run eco-1)
+     - ECO'd top (release build 8)
    * - flat setup WNS, SS
      - +25.4 ps
      - +25.5 ps

@@ -309,4 +309,27 @@ The tile and top figures equal release build 7's, and the ECO's equal run eco-1'
 
 ``bash .ci/run`` on a clean clone of 1f26d7c with an empty HOME gave 11 passed, 0 failed, in 36 minutes, with the build running beside it and CI at a lower priority. The ECO's function sign-off took 773 s of that and the top's 905 s. CI was not timed on an idle machine.
 
-The tile's ``signoff run --release`` on this build passed with 28 items.
+The checks that follow ``make signoff`` ran on the same build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - ``signoff run signoff/ssbic_tile.toml --release`` (own --out)
+     - SIGNOFF PASS ssbic_tile: 28 passed
+   * - ``signoff run signoff/ssbic_eco.toml --release`` (own --out)
+     - SIGNOFF PASS ssbic_eco: 31 passed (runs/excerpts/release8_eco_release.txt)
+   * - ``make check-tile``
+     - pass: Vt mix 4.2% SLVT, broadcast fanout 21, scan shift of both chains
+   * - ``make flat-timing-eco``
+     - FLAT TIMING PASS on the ECO'd top's sign-off netlists and SPEF: setup +25.5 ps (SS), hold +2.1 ps (FF), insertion 411.3 to 496.6 ps, skew 66.3 ps; input setup +24.1 ps (SS) and +191.4 ps (FF), output hold +51.0 ps (SS) and +5.6 ps (FF) (runs/excerpts/release8_eco_flat_timing.txt)
+   * - ``make check-top-eco``
+     - pass: Vt mix 2.9% SLVT of 29,033 cells, broadcast fanout 23 against 24, scan shift of the four top chains with ``scan_in[34]`` at 1,202 registers (runs/excerpts/release8_eco_check_top.txt)
+   * - ``make check-views-eco``
+     - VIEWS PASS for the ECO'd top: routed timing of each corner within 0.00 ps, Liberty port timing within 5.0 ps of flat timing (runs/excerpts/release8_eco_views.txt)
+
+The top's own ``--release`` run and ``make check-top`` and ``make check-views`` on release 1.0's top were not repeated on this build. Its figures equal release build 7's, where they passed.
+
+Not checked: as for release build 7, the DRC deck on the windows that sign-off's draw left out (255 of the ECO'd top's 1,271 were checked), and the SRAMs' timing, power and IR drop, which rest on their typical-only view and the stated macro power.
