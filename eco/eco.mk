@@ -40,6 +40,10 @@ $(ECO_DESIGN): $(ECO_DIR)/stamps/source
 
 eco-source: $(ECO_DESIGN)
 
+# four-state reset of the patched RTL, whose taken registers have no reset
+reset-x-eco: $(ECO_DESIGN)
+	$(PYTHON) tests/reset_x/run.py --rtl $(ECO_SOURCE)/rtl --build build/checks/reset_x_eco
+
 # synthesis of the patched top, as for the release
 ECO_RTL = $(shell $(PYTHON) flow/common/rtl_files.py ssbic --rtl $(ECO_SOURCE)/rtl 2>/dev/null)
 
@@ -217,7 +221,7 @@ check-views-eco: $(TILE_VIEWS) $(ECO_HANDOFF) $(ECO_MODE_SDCS) $(ECO_LIBS)
 	  --macro-lefs $(SRAM_LEF) $(TILE_LEF) --slow-libs $(TOP_SS_LIBS) --typical-libs $(TOP_TT_LIBS) --fast-libs $(TOP_FF_LIBS) \
 	  --flat-logs $(ECO_FLAT_BUILD)/slow.log $(ECO_FLAT_BUILD)/fast.log
 
-.PHONY: eco eco-source eco-synth eco-top eco-views signoff-eco flat-timing-eco check-top-eco check-views-eco
+.PHONY: eco eco-source reset-x-eco eco-synth eco-top eco-views signoff-eco flat-timing-eco check-top-eco check-views-eco
 
 # picture of the new cells on the routed top
 ECO_CELLS_PICTURE := $(ECO_REPORTS)/eco_cells.png

@@ -107,7 +107,7 @@ proc add_cell {master name net_name inputs output} {
 
 proc gate {master name args} {
   set pins [dict get {
-    INVx1_ASAP7_75t_L {A} AND2x2_ASAP7_75t_L {A B} OR2x2_ASAP7_75t_L {A B} NOR2x1_ASAP7_75t_L {A B}
+    INVx1_ASAP7_75t_L {A} INVx3_ASAP7_75t_L {A} AND2x2_ASAP7_75t_L {A B} OR2x2_ASAP7_75t_L {A B} NOR2x1_ASAP7_75t_L {A B}
     NAND2x1_ASAP7_75t_L {A B} AND3x1_ASAP7_75t_L {A B C} NOR3x1_ASAP7_75t_L {A B C} NAND3x1_ASAP7_75t_L {A B C}
     AND4x1_ASAP7_75t_L {A B C D} OR4x1_ASAP7_75t_L {A B C D} AND5x1_ASAP7_75t_L {A B C D E}
     OR5x1_ASAP7_75t_L {A B C D E} AOI21x1_ASAP7_75t_L {A1 A2 B} AO21x1_ASAP7_75t_L {A1 A2 B}
@@ -201,7 +201,9 @@ for {set bit 0} {$bit < 5} {incr bit} {
   lappend bus_bit [gate INVx1_ASAP7_75t_L status_address_$bit $net]
 }
 set bus_write [pin_net u_lms.bus_write_reg QN]
-set frozen [gate INVx1_ASAP7_75t_L status_frozen [pin_net u_lms.freeze_reg QN]]
+# The freeze inverter drives the ten taken gates across the accumulators. At
+# x1 its slew reached 158.9 ps of the 160 ps limit at SS in release 1.1.
+set frozen [gate INVx3_ASAP7_75t_L status_frozen [pin_net u_lms.freeze_reg QN]]
 set status_leaf [register_in_cone u_lms.freeze_reg D u_lms.leaf_rst_n*_reg]
 set running [gate INVx1_ASAP7_75t_L status_running [pin_net $status_leaf QN]]
 

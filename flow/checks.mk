@@ -25,3 +25,21 @@ check-top: $(CHECK_TOP_ODB)
 	  --stub ssbic_tile --stub fakeregfile_64x64
 
 .PHONY: flat-timing check-top
+
+# hold repair's buffers on the routed top, grouped by what they reach
+HOLD_ODB ?= $(TOP_FINAL_ODB)
+HOLD_BUILD ?= build/checks/hold_buffers
+
+hold-buffers: $(HOLD_ODB)
+	@mkdir -p $(HOLD_BUILD)
+	$(OPENROAD_CHECK) flow/checks/hold_buffers.py --db $(HOLD_ODB) --json $(HOLD_BUILD)/hold_buffers.json \
+	  --boxes $(HOLD_BUILD)/hold_buffers.tsv > $(HOLD_BUILD)/hold_buffers.txt || { cat $(HOLD_BUILD)/hold_buffers.txt; exit 1; }
+	@cat $(HOLD_BUILD)/hold_buffers.txt
+	$(KLAYOUT_PYTHON) flow/checks/hold_buffers_picture.py $(HOLD_BUILD)/hold_buffers.tsv $(HOLD_BUILD)/hold_buffers.png 900
+
+# The ECO's variables are read after this file, so the ECO'd top goes
+# through a second make.
+hold-buffers-eco:
+	@$(MAKE) --no-print-directory hold-buffers HOLD_ODB=$(ECO_FINAL_ODB) HOLD_BUILD=build/checks/hold_buffers_eco
+
+.PHONY: hold-buffers hold-buffers-eco

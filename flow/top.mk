@@ -140,17 +140,18 @@ $(TOP_GLOBAL_ODB): $(TOP_DIR)/stamps/place_global $(SLOW_LIBS) $(TILE_SLOW_LIB)
 	  $(RUN_OPENROAD) -log $(TOP_DIR)/logs/3_1_global.log flow/top/place_global.tcl > /dev/null
 
 # Four chains of the top's own registers on scan_in[35:32] and
-# scan_out[35:32], stitched by location.
+# scan_out[35:32], stitched by location, output registers first and input
+# registers last.
 TOP_SCAN_CHAIN_COUNT := 4
 TOP_SCAN_FIRST_PORT := 32
 TOP_SCAN_NOT_LAST := u_sync[^a-z]+meta_rst_n_reg
 
 $(TOP_DIR)/stamps/stitch: $(TOP_GLOBAL_ODB)
 $(TOP_DIR)/stamps/stitch: STAGE_INPUTS = $(TOP_GLOBAL_ODB) flow/common/scan.py
-$(TOP_DIR)/stamps/stitch: STAGE_SETTINGS = $(TOP_SCAN_CHAIN_COUNT) $(TOP_SCAN_FIRST_PORT) $(TOP_SCAN_NOT_LAST)
+$(TOP_DIR)/stamps/stitch: STAGE_SETTINGS = $(TOP_SCAN_CHAIN_COUNT) $(TOP_SCAN_FIRST_PORT) $(TOP_SCAN_NOT_LAST) port-order
 
 $(TOP_STITCHED_ODB) $(TOP_SCAN_CHAINS) &: $(TOP_DIR)/stamps/stitch
-	SCAN_STEP=stitch SCAN_CHAINS=$(TOP_SCAN_CHAIN_COUNT) SCAN_FIRST_PORT=$(TOP_SCAN_FIRST_PORT) \
+	SCAN_STEP=stitch SCAN_CHAINS=$(TOP_SCAN_CHAIN_COUNT) SCAN_FIRST_PORT=$(TOP_SCAN_FIRST_PORT) SCAN_PORT_ORDER=1 \
 	  SCAN_NOT_LAST='$(TOP_SCAN_NOT_LAST)' INPUT=$(TOP_GLOBAL_ODB) OUTPUT=$(TOP_STITCHED_ODB) CHAINS_JSON=$(TOP_SCAN_CHAINS) \
 	  $(RUN_PYTHON) flow/common/scan.py > $(TOP_DIR)/logs/3_2_stitch.log 2>&1
 
@@ -231,16 +232,21 @@ TOP_TRUNK_BUFFER := BUFx12_ASAP7_75t_L
 # footprint and pins.
 TOP_TAP_BUFFER := BUFx12_ASAP7_75t_SL
 TOP_TRUNK_STEP_UM := 200
+# delay at the pin, about 90 ps at the slow corner (plan, Clock)
+TOP_TRUNK_DELAY_BUFFER := BUFx4_ASAP7_75t_L
+TOP_TRUNK_DELAY_COUNT := 3
 TOP_TRUNK_LAYERS := M6-M7
 TOP_TREE_CLOCK_LAYERS := $(TOP_TRUNK_LAYERS)
 TOP_TREE_WIRE_LAYER := M6
 
 $(TOP_DIR)/stamps/trunk: $(TOP_PLACED_ODB)
 $(TOP_DIR)/stamps/trunk: STAGE_INPUTS = $(TOP_PLACED_ODB) flow/top/clock_trunk.py
-$(TOP_DIR)/stamps/trunk: STAGE_SETTINGS = $(TOP_TRUNK_BUFFER) $(TOP_TAP_BUFFER) $(TOP_TRUNK_STEP_UM) $(TOP_TRUNK_LAYERS)
+$(TOP_DIR)/stamps/trunk: STAGE_SETTINGS = $(TOP_TRUNK_BUFFER) $(TOP_TAP_BUFFER) $(TOP_TRUNK_STEP_UM) $(TOP_TRUNK_LAYERS) \
+  $(TOP_TRUNK_DELAY_BUFFER) $(TOP_TRUNK_DELAY_COUNT)
 
 $(TOP_TRUNK_ODB): $(TOP_DIR)/stamps/trunk
 	INPUT=$(TOP_PLACED_ODB) OUTPUT=$@ TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) TAP_BUFFER=$(TOP_TAP_BUFFER) TRUNK_STEP_UM=$(TOP_TRUNK_STEP_UM) TRUNK_LAYERS=$(TOP_TRUNK_LAYERS) \
+	  TRUNK_DELAY_BUFFER=$(TOP_TRUNK_DELAY_BUFFER) TRUNK_DELAY_COUNT=$(TOP_TRUNK_DELAY_COUNT) \
 	  $(OPENROAD) -python -exit -threads $(TOP_BACKEND_THREADS) flow/top/clock_trunk.py > $(TOP_DIR)/logs/4_1_trunk.log 2>&1
 
 # local trees, delay matching to the tiles, then repair at the slow and fast corners
@@ -253,22 +259,27 @@ TOP_MATCH_TOLERANCE_PS := 10
 TOP_PORT_CEILING_PS := 97
 TOP_PORT_STEP_PS := 30
 # Sign-off holds every register on a port path within 5% of the period
-# (44.45 ps) of the mean clock arrival of the top's registers. The port roots
-# stay under that mean plus the limit at the slow corner at the tree stage:
+# (44.45 ps) of the mean clock arrival of the top's registers. The output
+# roots stay under the mean late arrival plus the limit at the slow corner at
+# the tree stage, and the input roots under the mean itself:
 # from global route to the routed layout of release build 5, the mean rose
 # 27.5 ps and the latest output register 6.7 ps. Run top-8, with the roots
 # held under the mean plus 44 ps, had its input registers at most 37.2 ps
 # after the mean at global route and 47.4 ps after it once routed: the route
 # added 10.2 ps. The roots are therefore held 12 ps under the limit.
 TOP_PORT_SKEW_PS := 32
+# No sink may be clocked later than 575 ps once routed. From the tree stage to
+# the routed top, release build 8's latest top flop rose 21.8 ps and latest
+# tile flop 31.6 ps, so the port groups stay under 545 ps here.
+TOP_SINK_CEILING_PS := 545
 TOP_SETUP_MARGIN := 5
 TOP_HOLD_MARGIN := 12
 TOP_REPAIR_SETTINGS = $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(PLACE_DONT_USE) $(TOP_SIGNAL_LAYERS) $(TOP_TREE_CLOCK_LAYERS) \
-  $(TOP_TREE_WIRE_LAYER) $(CLOCK_BUFFERS) $(TOP_MATCH_TOLERANCE_PS) $(TOP_PORT_CEILING_PS) $(TOP_PORT_STEP_PS) $(TOP_PORT_SKEW_PS) $(TOP_BACKEND_THREADS)
+  $(TOP_TREE_WIRE_LAYER) $(CLOCK_BUFFERS) $(TOP_MATCH_TOLERANCE_PS) $(TOP_PORT_CEILING_PS) $(TOP_PORT_STEP_PS) $(TOP_PORT_SKEW_PS) $(TOP_SINK_CEILING_PS) $(TOP_BACKEND_THREADS)
 TOP_REPAIR_ENV = SDC=$(TOP_FUNC_SDC) REPORTS_DIR=$(TOP_DIR)/reports SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" \
   SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_TREE_CLOCK_LAYERS) CLOCK_WIRE_LAYER=$(TOP_TREE_WIRE_LAYER) \
   TILE_CLOCK_REPORT=$(TILE_CLOCK_REPORT) CLOCK_BUFFERS="$(CLOCK_BUFFERS)" MATCH_TOLERANCE_PS=$(TOP_MATCH_TOLERANCE_PS) \
-  PORT_CEILING_PS=$(TOP_PORT_CEILING_PS) PORT_STEP_PS=$(TOP_PORT_STEP_PS) PORT_SKEW_PS=$(TOP_PORT_SKEW_PS) \
+  PORT_CEILING_PS=$(TOP_PORT_CEILING_PS) PORT_STEP_PS=$(TOP_PORT_STEP_PS) PORT_SKEW_PS=$(TOP_PORT_SKEW_PS) SINK_CEILING_PS=$(TOP_SINK_CEILING_PS) \
   SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 
 $(TOP_DIR)/stamps/cts: $(TOP_TRUNK_ODB) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) $(TILE_CLOCK_REPORT)

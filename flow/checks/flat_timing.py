@@ -34,6 +34,10 @@ CHECKS = [
     ("insertion_mean", "slow", None, None, "insertion from clk, mean (ps)"),
     ("insertion_mean", "fast", None, None, "insertion from clk, mean (ps)"),
     ("skew", "slow", "max", SKEW_LIMIT, "skew over the flops of both levels (ps)"),
+    ("latest_flop", "slow", None, None, "insertion from clk, latest flop (ps)"),
+    ("earliest_flop", "slow", None, None, "insertion from clk, earliest flop (ps)"),
+    ("memory_clock_min", "slow", None, None, "SRAM clock pins, earliest (ps)"),
+    ("memory_clock_max", "slow", None, None, "SRAM clock pins, latest (ps)"),
     ("outside_latency", "slow", None, None, "front end and demapper clock (ps)"),
     ("outside_latency", "fast", None, None, "front end and demapper clock, scaled (ps)"),
     ("input_setup", "slow", "min", 0.0, "front end to input registers, setup slack (ps)"),
@@ -44,6 +48,7 @@ CHECKS = [
     ("input_hold", "fast", "min", 0.0, "front end to input registers, hold slack (ps)"),
     ("output_setup", "fast", "min", 0.0, "output registers to demapper, setup slack (ps)"),
     ("output_hold", "fast", "min", 0.0, "output registers to demapper, hold slack (ps)"),
+    ("output_hold_fixed", "fast", None, None, "output registers to demapper at 381.9 ps, hold (ps)"),
 ]
 
 

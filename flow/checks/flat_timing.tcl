@@ -117,6 +117,7 @@ if {[llength $memories] != 4 || [llength $memory_clocks] != 8} {
 set origin [get_property [sta::get_port_pin [get_ports clk]] arrival_max_rise]
 
 set unclocked {}
+set memory_arrivals {}
 set latest ""
 set earliest ""
 set latest_flop ""
@@ -136,7 +137,10 @@ foreach pin [concat $flops $memory_clocks] {
   if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
     set earliest [list $arrival [get_full_name $pin]]
   }
-  if {$pin in $memory_clocks} continue
+  if {$pin in $memory_clocks} {
+    lappend memory_arrivals $arrival
+    continue
+  }
   if {$latest_flop eq "" || $arrival > [lindex $latest_flop 0]} {
     set latest_flop [list $arrival [get_full_name $pin]]
   }
@@ -155,6 +159,10 @@ figure insertion_max {*}$latest
 figure insertion_min {*}$earliest
 figure skew [expr {[lindex $latest_flop 0] - [lindex $earliest_flop 0]}] \
   "[lindex $latest_flop 1] [lindex $earliest_flop 1]"
+figure latest_flop {*}$latest_flop
+figure earliest_flop {*}$earliest_flop
+figure memory_clock_min [tcl::mathfunc::min {*}$memory_arrivals]
+figure memory_clock_max [tcl::mathfunc::max {*}$memory_arrivals]
 
 # front end and demapper at their own clock
 if {$corner eq "slow"} {
@@ -169,4 +177,10 @@ report_worst input_setup -from [get_clocks outside] -path_delay max
 report_worst input_hold -from [get_clocks outside] -path_delay min
 report_worst output_setup -to [get_clocks outside] -path_delay max
 report_worst output_hold -to [get_clocks outside] -path_delay min
+
+# output hold against release 1.1's scaled demapper clock, for comparison
+if {$corner eq "fast"} {
+  set_clock_latency 381.9 [get_clocks outside]
+  report_worst output_hold_fixed -to [get_clocks outside] -path_delay min
+}
 puts "FLAT TIMING $corner DONE"

@@ -1,6 +1,7 @@
 import json
 import os
 import re
+import sys
 
 import odb
 from openroad import Design, Tech
@@ -132,10 +133,23 @@ def stitch():
     # drive scan_out straight from its unresolved output.
     last_banned = re.compile(env.get("SCAN_NOT_LAST", r"(?!)"))
 
+    # At the top the output registers are clocked latest and the input
+    # registers earliest, so each chain runs from the one to the other and
+    # its shift paths gain hold time where they cross between clock roots.
+    classes = [set(), set()]
+    if env.get("SCAN_PORT_ORDER") == "1":
+        sys.path.insert(0, os.path.join(env["FLOW_DIR"], "common"))
+        from port_registers import port_registers
+        inputs, outputs = port_registers(block)
+        classes = [outputs, inputs]
+
     description = []
     for index, region in zip(range(first_port, first_port + chains), regions):
         middle = block.findBTerm(f"scan_in[{index}]").getBBox().xCenter()
-        order = chain_order(region, middle, band)
+        late = [inst for inst in region if inst.getName() in classes[0]]
+        early = [inst for inst in region if inst.getName() in classes[1]]
+        rest = [inst for inst in region if inst.getName() not in classes[0] | classes[1]]
+        order = [inst for group in (late, rest, early) if group for inst in chain_order(group, middle, band)]
         if len(order) > 1 and last_banned.search(order[-1].getName()):
             order[-2], order[-1] = order[-1], order[-2]
 

@@ -128,18 +128,32 @@ proc remove_delay {net} {
 # that, or the two limits chase each other.
 #
 # The port registers face the front end and the demapper, which are clocked
-# at 590 ps. Each group is matched like its column where it can be, and beyond
-# that made as late as the limits and its own functional port budget allow.
-# Its latest flop stays below a ceiling: the lower of the skew ceiling above
-# the earliest other flop of either level and the port ceiling above the mean
-# clock arrival of the top's registers (sign-off's port skew limit). A buffer
-# is added only while a whole step still fits under the ceiling, and, beyond
-# the column match, in the functional slack that it spends (setup to out_*,
-# hold from in_*). A group over the ceiling loses a buffer, and so does one
-# short of functional slack and late for its column.
-# Release build 5 made the output groups as late as the skew ceiling alone
-# allowed, and missed sign-off's port skew limit by 5.5 ps on 87 of 549 port
-# registers.
+# at 590 ps. An output group is made as late as its ceiling allows, and an
+# input group is matched like its column as far as the mean. Each ceiling
+# compares late arrivals with late arrivals: the mean late arrival of the
+# top's registers plus the port limit (outputs) or the mean itself (inputs),
+# below the skew ceiling above the earliest other flop and the latest sink
+# allowed at this stage. A buffer is added only while a whole step still
+# fits under the ceiling, and, beyond the column match, in the functional
+# slack that it spends (setup to out_*, hold from in_*). A group over the
+# ceiling loses a buffer, and so does one short of functional slack and late
+# for its column. Release 1.1 set the output ceiling from sign-off's mean,
+# which lies between early and late arrival, so the output groups never took
+# their first step.
+proc late_mean_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[string match ICG* [master_of $inst]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
 proc match_round {tag} {
   lassign [tile_tree] tile_low tile_high tile_insertion
   set tolerance $::env(MATCH_TOLERANCE_PS)
@@ -168,9 +182,15 @@ proc match_round {tag} {
     incr column
   }
 
-  set ceiling [expr {min($earliest + $::env(PORT_CEILING_PS), [mean_clock_arrival clk slow] + $::env(PORT_SKEW_PS))}]
+  set mean [late_mean_arrival]
+  set limit [expr {min($earliest + $::env(PORT_CEILING_PS), $::env(SINK_CEILING_PS))}]
   foreach root [port_roots] {
     lassign $root side column net
+    if {$side eq "outputs"} {
+      set ceiling [expr {min($limit, $mean + $::env(PORT_SKEW_PS))}]
+    } else {
+      set ceiling [expr {min($limit, $mean)}]
+    }
     set tile [column_tile_arrival $column]
     set flops [root_flops $net 1]
     set arrivals [dict values $flops]

@@ -5,6 +5,9 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.join(os.environ["FLOW_DIR"], "common"))
+from port_registers import port_registers  # noqa: E402
+
 env = os.environ
 
 tech = Tech()
@@ -90,55 +93,10 @@ def add_buffer(name, x, y, source, cell=buffer_master):
     return output
 
 
-# Port registers: the flops behind the in_* ports, with the clock gates
-# enabled from them, and the flops ahead of the out_* ports. The front end and
-# the demapper are clocked 590 ps after the pin, later than the top's mean, so
-# each group gets branches of its own, which the delay matching can hold later
-# than the rest of the column.
-def is_flop(inst):
-    master = inst.getMaster()
-    return not master.isBlock() and master.findMTerm("CLK") is not None
-
-
-def port_nets(pattern):
-    return [bterm.getNet() for bterm in block.getBTerms()
-            if re.fullmatch(pattern, bterm.getName()) and bterm.getNet() is not None]
-
-
-input_registers = set()
-seen = set()
-pending = port_nets(r"in_(valid|type|data\[\d+\])")
-while pending:
-    net = pending.pop()
-    if net.getName() in seen:
-        continue
-    seen.add(net.getName())
-    for iterm in net.getITerms():
-        inst = iterm.getInst()
-        if not iterm.isInputSignal() or inst.getMaster().isBlock():
-            continue
-        if is_flop(inst):
-            input_registers.add(inst.getName())
-        else:
-            pending.extend(other.getNet() for other in inst.getITerms()
-                           if other.isOutputSignal() and other.getNet() is not None)
-
-output_registers = set()
-seen = set()
-pending = port_nets(r"out_(valid|type|data\[\d+\])")
-while pending:
-    net = pending.pop()
-    if net.getName() in seen:
-        continue
-    seen.add(net.getName())
-    driver = net.getFirstOutput()
-    if driver is None or driver.getInst().getMaster().isBlock():
-        continue
-    if is_flop(driver.getInst()):
-        output_registers.add(driver.getInst().getName())
-    else:
-        pending.extend(other.getNet() for other in driver.getInst().getITerms()
-                       if other.isInputSignal() and other.getNet() is not None)
+# The front end and the demapper are clocked 590 ps after the pin, later
+# than the top's mean, so the port registers get branches of their own, which
+# the delay matching can hold later than the rest of the column.
+input_registers, output_registers = port_registers(block)
 if not input_registers or not output_registers:
     fail(f"{len(input_registers)} input and {len(output_registers)} output registers found")
 
@@ -147,12 +105,18 @@ sinks = [iterm for iterm in clock_net.getITerms() if iterm.isInputSignal()]
 for iterm in sinks:
     iterm.disconnect()
 
+# The whole block is clocked later by a delay at the pin, so that the output
+# registers can sit near the demapper's clock without leaving the window.
+start_x = pin_box.xMax() + to_dbu(2.0)
+delay_master = master(env["TRUNK_DELAY_BUFFER"])
+net = clock_net
+for index in range(int(env["TRUNK_DELAY_COUNT"])):
+    net = add_buffer(f"clk_delay_trunk_{index}", start_x, pin_box.yCenter(), net, delay_master)
+
 # trunk from the pin to the middle of the spine, one buffer every step
 middle_x = (column_x[3] + column_x[4]) // 2
 step = to_dbu(float(env["TRUNK_STEP_UM"]))
-start_x = pin_box.xMax() + to_dbu(2.0)
 count = max(1, -(-(middle_x - start_x) // step))
-net = clock_net
 for index in range(count):
     x = start_x + (middle_x - start_x) * index // count
     y = pin_box.yCenter() + (spine_middle - pin_box.yCenter()) * index // count
@@ -188,6 +152,21 @@ port_roots = {(side, column): add_buffer(f"clk_{side}_{column}", column_x[column
                                          spine_middle - to_dbu(3.0 if side == "outputs" else 6.0), taps[column])
               for side, columns in port_columns.items() for column in sorted(columns)}
 
+# Each memory takes a root of its own on its half of the fishbone, beside its
+# clock pins, which clocks it ahead of the registers that write it by more
+# than its 50 ps hold time. On the column tap, run top-9 left 102 hold
+# buffers on the write data of the memory with the smallest lead.
+memory_roots = {}
+for index, memory in enumerate(sorted(memories, key=lambda inst: inst.getName())):
+    pins = [iterm for iterm in sinks if iterm.getInst() == memory]
+    if not pins:
+        fail(f"{memory.getName()} has no clock pin on clk")
+    box = pins[0].getBBox()
+    x = (box.xMin() + box.xMax()) // 2
+    column = min(range(8), key=lambda c: abs(column_x[c] - x))
+    west = memory.getBBox().xMin() - memory.getHalo().xMin() - buffer_master.getWidth() - to_dbu(1.0)
+    memory_roots[memory.getName()] = add_buffer(f"clk_memory_{index}", west, box.yCenter(), halves[column // 4])
+
 moved = {"tile": 0, "register": 0, "memory": 0, "inputs": 0, "outputs": 0}
 for iterm in sinks:
     inst = iterm.getInst()
@@ -198,7 +177,7 @@ for iterm in sinks:
         iterm.connect(taps[column])
         moved["tile"] += 1
     elif inst.getMaster().isBlock():
-        iterm.connect(register_nets[column])
+        iterm.connect(memory_roots[inst.getName()])
         moved["memory"] += 1
     elif inst.getName() in input_registers:
         iterm.connect(port_roots["inputs", column])
@@ -213,7 +192,7 @@ for iterm in sinks:
 if moved["tile"] != 16:
     fail(f"{moved['tile']} tile clock pins found")
 print(f"clock trunk: {len(made)} buffers, {moved['tile']} tile pins on the taps, "
-      f"{moved['register']} register and gate pins and {moved['memory']} memory pins on the register roots, "
+      f"{moved['register']} register and gate pins on the register roots, {moved['memory']} memory pins on their own roots, "
       f"{moved['inputs']} input and {moved['outputs']} output register pins on {len(port_roots)} port roots")
 for inst in made:
     x, y = inst.getLocation()
@@ -229,7 +208,8 @@ for inst in made:
 first_layer, last_layer = env["TRUNK_LAYERS"].split("-")
 design.evalTclString(f"create_ndr -name clock_trunk -width {{{first_layer}:{last_layer} 0.16}}")
 trunk_nets = [inst.findITerm("Y").getNet() for inst in made
-              if not inst.getName().startswith(("clk_tap_", "clk_registers_", "clk_inputs_", "clk_outputs_"))]
+              if not inst.getName().startswith(("clk_delay_trunk_", "clk_tap_", "clk_registers_", "clk_inputs_",
+                                                "clk_outputs_", "clk_memory_"))]
 for net in trunk_nets:
     design.evalTclString(f"assign_ndr -ndr clock_trunk -net {net.getName()}")
 print("clock trunk: 0.16 um wires on " + ", ".join(net.getName() for net in trunk_nets))

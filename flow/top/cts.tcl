@@ -19,20 +19,7 @@ foreach net $root_nets {
   }
 }
 
-# The memories leave the register roots while the tree is built, because the
-# builder would give them a macro tree of their own that runs early.
-set memory_pins {}
-foreach inst [$block getInsts] {
-  if {[master_of $inst] == "fakeregfile_64x64"} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [lsearch -exact $tree_nets [[$iterm getNet] getName]] >= 0} {
-        lappend memory_pins $iterm
-        $iterm disconnect
-      }
-    }
-  }
-}
-puts "tree nets: [llength $tree_nets], memory clock pins held back: [llength $memory_pins]"
+puts "tree nets: [llength $tree_nets]"
 
 # local trees below the register roots and the clock gates
 estimate_parasitics -placement
@@ -40,55 +27,6 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $::env(CLOCK_BUFF
   -root_buf [lindex $::env(CLOCK_BUFFERS) end] -sink_clustering_enable \
   -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
   -repair_clock_nets
-
-# memory clock buffers
-# Each memory gets a leaf buffer of its own, a sibling of the ungated leaf
-# whose buffer is nearest its clock pins. Hung on that leaf itself, the
-# memory's pins and wire took its slew to 84 ps at the typical corner.
-set leaves {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf_leaf* [[$driver getInst] getName]]} {
-    continue
-  }
-  if {[lsearch -exact $column_nets [tree_root $net]] >= 0} {
-    lappend leaves $net
-  }
-}
-set memories {}
-foreach iterm $memory_pins {
-  dict lappend memories [[$iterm getInst] getName] $iterm
-}
-set index 0
-dict for {memory pins} $memories {
-  set pin [[lindex $pins 0] getBBox]
-  set best ""
-  set best_distance 1e18
-  foreach net $leaves {
-    set location [[[$net getFirstOutput] getInst] getLocation]
-    set distance [expr {abs([lindex $location 0] - [$pin xCenter]) + abs([lindex $location 1] - [$pin yCenter])}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  set leaf_buffer [[$best getFirstOutput] getInst]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_memory_$index]
-  set memory_net [odb::dbNet_create $block clknet_memory_$index]
-  $memory_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-  [$buffer findITerm Y] connect $memory_net
-  foreach iterm $pins {
-    $iterm connect $memory_net
-  }
-  set halo [expr {3 * $dbu}]
-  $buffer setLocation [expr {[$pin xMin] - $halo - [[$buffer getMaster] getWidth]}] [$pin yCenter]
-  $buffer setPlacementStatus PLACED
-  puts [format "memory %s clock on %s beside %s, %.1f um away" $memory [$buffer getName] [$leaf_buffer getName] \
-    [expr {$best_distance / $dbu}]]
-  incr index
-}
-global_connect
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

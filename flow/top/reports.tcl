@@ -109,6 +109,25 @@ proc report_insertion {file} {
   puts $channel "  earliest $early"
   puts $channel "  latest   $late"
   puts $channel "memory clock pins    [join $memories {, }] ps"
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] != "fakeregfile_64x64"} {
+      continue
+    }
+    set name [$inst getName]
+    set clock [expr {[get_property [get_pins $name/wclk] arrival_max_rise] - $port}]
+    set first 1e9
+    foreach start [get_fanin -to [get_pins "$name/wdata_in* $name/waddr_in* $name/wen_in"] -startpoints_only -only_cells -flat] {
+      set clock_pin [get_pins -quiet [get_full_name $start]/CLK]
+      if {$clock_pin ne ""} {
+        set first [expr {min($first, [get_property $clock_pin arrival_max_rise] - $port)}]
+      }
+    }
+    if {$first == 1e9} {
+      error "no register found ahead of $name"
+    }
+    puts $channel [format "  %-26s write clock %6.1f ps, its write registers from %6.1f ps, lead %5.1f ps" \
+      $name $clock $first [expr {$first - $clock}]]
+  }
   puts $channel [format "tile's own tree      min %6.1f ps  max %6.1f ps  mean %6.1f ps (tile report)" $inside_min $inside_max $inside_mean]
   puts $channel [format "tile flops           min %6.1f ps  max %6.1f ps" [expr {$tile_low + $inside_min}] [expr {$tile_high + $inside_max}]]
   puts $channel [format "both levels          min %6.1f ps  max %6.1f ps  skew %5.1f ps" $all_low $all_high [expr {$all_high - $all_low}]]
