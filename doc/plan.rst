@@ -358,25 +358,44 @@ Eight tiles of 49 um with seven channels of at most 10 um give a row of about 46
 Clock
 -----
 
-``clk`` enters at the west edge inside the spine. A buffered trunk runs on M6 to the middle of the spine and fans out east and west as a balanced fishbone with one tap for each column. Each tap drives the clock pins of its north and south tile and the top registers of that column. Each tile has its own tree from a clock pin at the middle of its spine edge, and the top's registers are delayed to match the tiles' internal insertion.
+``clk`` enters at the west edge inside the spine. Three buffers beside the pin delay the whole block, and a buffered trunk then runs on M6 to the middle of the spine and fans out east and west as a balanced fishbone with one tap for each column. Each tap drives the clock pins of its north and south tile and the top registers of that column. Each tile has its own tree from a clock pin at the middle of its spine edge, and the top's registers are delayed to match the tiles' internal insertion. Each SRAM has a root of its own on its half of the fishbone, and the input and output registers have roots of their own on each tap.
+
+The front end and the demapper are clocked at 590 ps from the same source. The port budgets of the specification count from the block's mean clock arrival, so the input and output registers are also held to that outside clock. An output register must change its port after the demapper's capturing edge: its insertion plus its minimum clock-to-output must exceed 590 ps plus the 8 ps hold uncertainty and the demapper's hold time, at the slow corner and at the fast corner with the outside clock scaled. The block is therefore clocked as late as the 590 ps cap allows, with the output registers near the top of the window. Insertion, skew and the port checks against the outside clock are measured through the hierarchy by a flat timing script of our own, because sign-off counts one level's registers.
+
+Schedule
+~~~~~~~~
+
+Release 1.1 clocked the block at a mean of 452.2 ps at SS (flat timing of release build 8), 138 ps before the front end and demapper. Its output registers sat at the mean and needed up to twelve hold buffers a bit against the demapper, and its SRAM clock pins hung beside a leaf of their column's tree, 71 to 85 ps after the write-data registers, which with the SRAM's 50 ps hold time needed up to seven buffers a bit. Of the 28,811 cells of its final top, 3,322 were hold buffers. The schedule below removes both skews at their cause. All figures are late arrivals at SS from the ``clk`` pin through its driver, as flat timing counts them.
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - budget
+   * - delay at the block pin
+     - about 85 ps
    * - block pin to tile clock pin
-     - 280 ps
+     - 360 ps
    * - tile clock pin to tile flops
-     - 250 ps
-   * - margin
-     - 60 ps
+     - 215 ps
+   * - latest sink, flop or SRAM
+     - 575 ps
+   * - margin under the insertion limit
+     - 15 ps
    * - insertion, block pin to any flop
      - 590 ps at most
    * - skew over all flops of both levels
      - 100 ps at most
 
-The front end and the demapper are clocked at 590 ps from the same source. The port budgets of the specification count from the block's mean clock arrival, so the input and output registers are also held to that outside clock. An output register must change its port after the demapper's capturing edge: its insertion plus its minimum clock-to-output must exceed 590 ps plus the 8 ps hold uncertainty and the demapper's hold time, at the slow corner and at the fast corner with the outside clock scaled. The output registers are therefore clocked late, near the top of the skew window, by roots of their own on each column tap. The input registers are clocked no earlier than their column, because a later capture leaves the front end's 356 ps more time, and their hold is set by the port budget's minimum input delay. Insertion, skew and these port checks are measured through the hierarchy by a flat timing script of our own, because sign-off counts one level's registers.
+The latest sink may be 575 ps once routed, 15 ps under the specification's cap. From the tree stage to the routed top, release build 8's latest top flop rose 21.8 ps and its latest tile flop 31.6 ps, so at the tree stage and at global route the port groups stay under 545 ps. Without the delay, the latest routed sink other than an SRAM would be an output register at the mean late arrival of the top's registers plus 32 ps, 446.7 + 32 = 478.7 ps in release build 8, beside its latest flop at 477.6 ps. The delay at the pin is therefore at most 575 - 479 = 96 ps. Three BUFx4, each about 27 ps at SS with one buffer's input as its load, give about 81 ps at the tree stage (run top-10, tile clock pins 321.8 to 328.0 ps against 238.8 to 243.6 ps at the same stage of release build 8), and the route adds a few ps to that. The routed tile clock pins, at 258.0 to 275.2 ps in release build 8, then come to about 360 ps, which leaves the tile's own tree 590 - 15 - 360 = 215 ps. It takes 170.5 to 191.2 ps.
+
+An SRAM must be clocked ahead of the registers that drive its write data and address, since its pins hold for 50 ps at every corner. At FF the lead must cover 50 ps, the 8 ps hold uncertainty and the flow's 12 ps hold margin less the path's own clock-to-output and wire, about 25 ps, which is 45 ps. Clock delays at FF are about 0.64 of those at SS, so the lead is at least 70 ps at SS. On a column tap, run top-9 gave leads of about 85 ps at the tree stage, and 102 hold buffers still reached write-data pins. On its half of the fishbone, run top-10 gave 117 to 127 ps at global route. Those write-data registers are input registers, and they stay at or below the mean.
+
+An output group is matched late, with its latest flop under the mean late arrival of the top's registers plus 32 ps. Sign-off holds every port register within 44.45 ps of its own mean, which lies midway between early and late arrival, and the route added up to 10.2 ps to a port register against that mean in run top-8. Release 1.1 compared a late arrival with sign-off's mean, which lies about 22 ps lower, so its output groups never took their first 30 ps step. Each group also stays under the 545 ps stage ceiling and within 97 ps of the earliest other flop. An input group is matched like its column as far as the mean late arrival, no further, so that the input registers stay at or below the mean.
+
+Sign-off's port budgets count from a reference register whose launch takes no credit for the clock path that it shares with the capturing register, so the 5% derates act on the whole trunk there. About 10% of the added delay, 8 ps, is charged to every port check in both modes: input hold at FF, ``scan_in`` hold in shift mode, and input and output setup at SS. The flow's repair sees the same charge and covers it.
+
+The top's scan chains run from the output registers through the other registers to the input registers. Every link between clock roots then goes from a later clock to an earlier one, which adds hold time in shift mode. Stitched by location alone, a chain crossed from input registers to the later registers of their column many times, and those links carried most of the shift-mode hold buffers that release build 8 placed between roots.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~

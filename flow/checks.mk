@@ -43,3 +43,15 @@ hold-buffers-eco:
 	@$(MAKE) --no-print-directory hold-buffers HOLD_ODB=$(ECO_FINAL_ODB) HOLD_BUILD=build/checks/hold_buffers_eco
 
 .PHONY: hold-buffers hold-buffers-eco
+
+# workload power of the top's sign-off run by group of cells
+POWER_ODB ?= $(TOP_FINAL_ODB)
+POWER_RUN ?= build/signoff/ssbic
+
+power-groups: $(POWER_ODB)
+	$(OPENROAD_CHECK) flow/checks/power_groups.py --db $(POWER_ODB) --power $(POWER_RUN)/power/instances.tsv
+
+power-groups-eco:
+	@$(MAKE) --no-print-directory power-groups POWER_ODB=$(ECO_FINAL_ODB) POWER_RUN=build/signoff/ssbic_eco
+
+.PHONY: power-groups power-groups-eco
