@@ -325,6 +325,46 @@ proc trunk_keepouts {} {
           lappend obstructions $obstruction
         }
       }
+
+      # The tracks inside the wire's own edges also look free to the router,
+      # and where the bands stop short of the net's vias an ECO via took one
+      # in release build 9 (a short with clk_half_0_clk). Strips of the
+      # default width fill them, a default spacing from the centre line that
+      # the router sees, and stop only where another wire of the net leaves
+      # that line.
+      set gap [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+      set centre [expr {$horizontal ? ($y1 + $y2) / 2 : ($x1 + $x2) / 2}]
+      if {$horizontal} {
+        set strips [list [list $x1 $y1 $x2 [expr {$centre - $gap}]] [list $x1 [expr {$centre + $gap}] $x2 $y2]]
+      } else {
+        set strips [list [list $x1 $y1 [expr {$centre - $gap}] $y2] [list [expr {$centre + $gap}] $y1 $x2 $y2]]
+      }
+      set spacing [$layer getSpacing]
+      set off_line {}
+      foreach other $shapes {
+        lassign $other other_layers other_box other_via
+        if {$other_via || $other_box eq $box || [$layer getName] ni $other_layers} {
+          continue
+        }
+        lassign $other_box ox1 oy1 ox2 oy2
+        if {($horizontal ? ($oy1 + $oy2) / 2 : ($ox1 + $ox2) / 2) == $centre} {
+          continue
+        }
+        lappend off_line [list [expr {$ox1 - $spacing}] [expr {$oy1 - $spacing}] \
+          [expr {$ox2 + $spacing}] [expr {$oy2 + $spacing}]]
+      }
+      foreach strip $strips {
+        lassign $strip sx1 sy1 sx2 sy2
+        if {($horizontal ? $sy2 - $sy1 : $sx2 - $sx1) < [$layer getWidth]} {
+          continue
+        }
+        foreach keep [band_pieces $strip $off_line $horizontal] {
+          lassign $keep kx1 ky1 kx2 ky2
+          set obstruction [odb::dbObstruction_create $block $layer $kx1 $ky1 $kx2 $ky2]
+          $obstruction setEffectiveWidth [$layer getWidth]
+          lappend obstructions $obstruction
+        }
+      }
     }
   }
   return $obstructions
