@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements, by working concrete cases through it. A second review of the plan added S1 and S2. The adaptation status change after release 1.0 was reviewed against the released design, which gave E1 to E5. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Where the covering test or run does not exist yet, the row says so, and the README lists it as open.
+The plan was reviewed before design work against the requirements, by working concrete cases through it. A second review of the plan added S1 and S2. The adaptation status change after release 1.0 was reviewed against the released design, which gave E1 to E5, and the clock schedule of release 1.2 was reviewed against release 1.1, which gave C1 to C5. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Where the covering test or run does not exist yet, the row says so, and the README lists it as open.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,28 @@ The plan was reviewed before design work against the requirements, by working co
      - medium
      - The held status bits take their reset from the adaptation's control leaf, which drove the freeze and bus strobe registers only. The taken registers need no reset.
      - ``make check-top-eco`` (broadcast fanout): worst 23 loads against 24 on run eco-1 (runs/eco.rst).
+   * - C1
+     - The SRAM clock buffers hang beside a leaf of their column's tree, so about 95 ps of delay on the common trunk would move SRAM 0's read clock from 496.6 ps to about 591 ps in flat timing, and a port register at the sign-off port-skew edge of a 545 ps late mean would read about 592 ps.
+     - high
+     - The delay at the pin is derived from the latest sink in flat terms (at most 96 ps; three BUFx4, about 81 ps at the tree stage), each SRAM has a root of its own on its half of the fishbone, and one ceiling holds every sink at 575 ps once routed, 545 ps at the tree stage and at global route (plan, Clock).
+     - The flow's clock report at the tree stage of run top-10 (latest top flop 536.6 ps, SRAM clock pins 350.9 to 353.5 ps) and ``make flat-timing`` on release build 9: latest pin 550.2 ps (``out_data[210]_reg``), SRAM clock pins 362.7 to 373.2 ps, skew 73.4 ps.
+   * - C2
+     - The kit's SRAM view holds write data and address for 50 ps at every corner, so even with matched clocks about two hold buffers a bit would remain.
+     - medium
+     - The SRAMs are clocked first, at least 70 ps at SS ahead of the registers that write them (plan, Clock).
+     - ``make hold-buffers`` on release build 9's final top: 64 buffers reach SRAM pins against 747 in release build 8, all of them on write-data registers that also drive a tile input; sign-off's hold at FF +4.6 ps (release build 9, top).
+   * - C3
+     - Sign-off's port checks count from a reference register that gets no credit for the shared trunk, so the added delay is charged to them (about 6 ps of input hold at FF and 9 ps of input setup at SS for 95 ps, and the same on ``scan_in`` hold in shift mode).
+     - medium
+     - About 10% of the added delay is budgeted on every port check in both modes, and the flow's repair, which sees the same charge, covers it (plan, Clock).
+     - Sign-off's hold at FF in both modes on release build 9's top, worst at ``in_data[241]`` to ``g_ram[0].u_ram.write_data[49]_reg`` (+4.6 ps; the delay buffers add 5.0 ps between the reference register's early and the input register's late arrival at FF), and input and output setup at SS (+65.2 ps, ``out_data[254]``).
+   * - C4
+     - Repair with the 10% slew margin already ran in release 1.1 and left the freeze inverter that drives the ten taken gates at 158.9 ps of slew against 160 ps.
+     - medium
+     - The ECO script places the freeze inverter as INVx3, and slew is read on extracted parasitics before fill.
+     - Sign-off's electrical check of the ECO'd top in run top-11: no pin over the limit, worst slew at SS 149.7 ps on another net (``_24607_/B``); the freeze net reads 64.1 ps at SS on the flow's extraction. Not yet on a release build.
+   * - C5
+     - The matching rule compared a root's latest late arrival with sign-off's mean, which lies midway between early and late arrival, so the output registers never took their first 30 ps step and stayed at the mean.
+     - medium
+     - The rule compares late arrivals with the mean late arrival of the top's registers, under the port limit, the 545 ps stage ceiling and the skew ceiling (plan, Clock).
+     - The flow's matching log at the tree stage of release build 9: every output group takes one step in the first round and ends 14.8 to 29.9 ps after its column's match (release build 8: at most 4.3 ps after the match), at 521.9 to 534.8 ps against a ceiling of 542.9 ps.

@@ -333,3 +333,34 @@ The checks that follow ``make signoff`` ran on the same build:
 The top's own ``--release`` run and ``make check-top`` and ``make check-views`` on release 1.0's top were not repeated on this build. Its figures equal release build 7's, where they passed.
 
 Not checked: as for release build 7, the DRC deck on the windows that sign-off's draw left out (255 of the ECO'd top's 1,271 were checked), and the SRAMs' timing, power and IR drop, which rest on their typical-only view and the stated macro power.
+
+Release build 9
+---------------
+
+Commit 4ca831f, ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone, started at 21:40 (runs/clock_schedule.rst for the change it carries). The tile came out equal to release 1.1's: every figure of its sign-off equals release build 8's, and its LEF and its three Liberty views are byte-equal. The top's LEF is byte-equal to release 1.1's. The top's sign-off failed on one short (runs/excerpts/release9_signoff.txt)::
+
+    SIGNOFF PASS ssbic_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL ssbic (not signed off): 26 passed; failed: routing, drc, lvs; not applicable: frozen, antenna, rebuilt, faults, record
+    fail shorts: 1 shorts: clk_half_0_clk to net31673 on M6 at 175.004 153.424 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - finished
+   * - tile to GDS and views, top synthesis
+     - 21:54
+   * - tile sign-off
+     - 22:06
+   * - top detailed route
+     - 23:07
+   * - top ECO stage, fill, report
+     - 23:17
+   * - top sign-off
+     - 23:49
+   * - hand-off views of both levels
+     - 23:51
+
+The short, the drc marker (M6.AUX.3, a bend at the same place) and the lvs short are one fault. The flow's ECO stage repairs slew and hold on the routed top, and its route keeps off the trunk's wide wires by obstructions along their sides, because the router reads an existing wire at its layer's default width. Those obstructions stop short of the trunk's own vias. At the tap of column 3 a 0.93 um piece of ``clk_half_0_clk`` on M6 lies between two of its vias, so it had none, and the router placed a via of the repair net ``net31673`` one track below the trunk's centre line, inside its 160 nm width. Commit d72449d adds strips of the default width on the tracks inside each wide wire. Run top-11 repeated only that stage on run top-10's routed top, which is equal to this build's (its tree-stage, global-route and route reports are byte-equal): 284 obstructions against 128, 0 violations after four iterations, the same 15 further nets rerouted and no clock net, and sign-off's routing and lvs checks pass on it.
+
+The build was stopped by hand during the adaptation status ECO, because its ECO'd top starts from the top with the short. ``signoff run signoff/ssbic_tile.toml --release`` (own --out) passed on it with 28 items, ``make flat-timing`` passed on its top (runs/excerpts/release9_flat_timing.txt), and ``make check-top`` passed: 2.5% SLVT of 27,350 cells, broadcast fanout 23 against 24, and the shift simulation through the four reordered chains (runs/excerpts/release9_check_top.txt). Release build 10 is the same at commit d72449d.

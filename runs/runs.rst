@@ -269,6 +269,42 @@ Each row is one run of the flow. Slack is at the slow corner (SS, 0.63 V, 100 C)
      - none
      - 0
      - as eco-1: 222 cells added, 565 nets rerouted, 29,033 placed cells
+   * - top-9
+     - before 4ca831f
+     - tree stage of release build 8's placed top with three BUFx4 at the pin and the SRAM roots on the column taps (runs/clock_schedule.rst)
+     - +63.3
+     - 0
+     - +10.3 (FF)
+     - not routed
+     - not run
+     - 1,982 hold buffers, 102 of them at SRAM write data; tile clock pins 317.7 to 325.0 ps
+   * - top-10
+     - 4ca831f
+     - top-9 with the SRAM roots on the fishbone's halves and the scan chains ordered by clock root, through detailed route, the ECO stage and the adaptation status ECO (flow reports)
+     - +64.5 (routed)
+     - 0
+     - +5.2 (FF, routed)
+     - none
+     - one M6 short, as release-9
+     - 27,350 placed cells, 1,856 hold buffers; +29.1 and 1,850 hold buffers at global route
+   * - release-9
+     - 4ca831f
+     - fresh clone; tile SIGNOFF PASS, top SIGNOFF FAIL on one short at the ECO stage; stopped during the adaptation status ECO (runs/release.rst)
+     - +65.2 (top)
+     - 0
+     - +4.6 (top, FF)
+     - none
+     - 1 short
+     - 27,350 placed cells, 3,950.8 um2; 225.77 mW; port skew 34.6; flat skew 73.4
+   * - top-11
+     - d72449d
+     - the top's ECO stage again on top-10's routed top with strips inside the trunk's wide wires, then the adaptation status ECO; sign-off routing and lvs of the top, and the ECO'd top's sign-off without bench, drc and power
+     - +65.3 (ECO'd, flow)
+     - 0
+     - +4.8 (ECO'd, FF, flow)
+     - none
+     - 0 shorts
+     - 27,569 placed cells in the ECO'd top, 1,865 hold buffers
 
 The placed tile runs time register to register with a quick clock tree built in the report session. The top runs use an ideal clock and the tile's slow-corner view from its placed database, so they are estimates until the top is built on the routed tile's views. Run tile-5 gives the sign-off figures: setup at SS, hold at FF.
 
