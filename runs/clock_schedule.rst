@@ -245,7 +245,7 @@ The flow's ECO stage repairs output hold against a demapper clock that it scales
 What was not met or not checked
 -------------------------------
 
-Release 1.2 is not cut. Release build 9's top failed sign-off on one short that the flow's ECO stage drew inside a wide trunk wire (runs/release.rst). The fix, commit d72449d, was checked by run top-11 only: the top's ECO stage again on the same routed top, sign-off's routing and lvs checks of that top, and the ECO'd top's sign-off without bench, coverage, gate simulation, drc, power and IR (frozen, electrical, slack, clocks, routing and lvs pass; 219 cells added, 547 nets rerouted; the goals check could not judge the bench and size goals that the subset left out). The ECO'd top's figures above come from that run, not from a release build.
+Release 1.2 is not cut. Release build 9's top failed sign-off on one short that the flow's ECO stage drew inside a wide trunk wire (runs/release.rst). The fix, commit d72449d, was checked by run top-11 only: the top's ECO stage again on the same routed top, sign-off's routing, lvs and drc checks of that top (drc on 255 of 1,271 windows), and the ECO'd top's sign-off without bench, coverage, gate simulation, drc, power and IR (frozen, electrical, slack, clocks, routing and lvs pass; 219 cells added, 547 nets rerouted; the goals check could not judge the bench and size goals that the subset left out). The ECO'd top's figures above come from that run, not from a release build.
 
 Output hold at FF against release 1.1's 381.9 ps demapper clock reads +1.6 ps, 3.9 ps under release 1.1's +5.5 ps. The scaled clock of this build is 375.4 ps, against which the margin is +8.0 ps, and the flow repairs against its own scale, so the outside clock at FF is a stated scale, not a given figure.
 

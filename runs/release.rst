@@ -361,6 +361,8 @@ Commit 4ca831f, ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone, starte
    * - hand-off views of both levels
      - 23:51
 
-The short, the drc marker (M6.AUX.3, a bend at the same place) and the lvs short are one fault. The flow's ECO stage repairs slew and hold on the routed top, and its route keeps off the trunk's wide wires by obstructions along their sides, because the router reads an existing wire at its layer's default width. Those obstructions stop short of the trunk's own vias. At the tap of column 3 a 0.93 um piece of ``clk_half_0_clk`` on M6 lies between two of its vias, so it had none, and the router placed a via of the repair net ``net31673`` one track below the trunk's centre line, inside its 160 nm width. Commit d72449d adds strips of the default width on the tracks inside each wide wire. Run top-11 repeated only that stage on run top-10's routed top, which is equal to this build's (its tree-stage, global-route and route reports are byte-equal): 284 obstructions against 128, 0 violations after four iterations, the same 15 further nets rerouted and no clock net, and sign-off's routing and lvs checks pass on it.
+The short, the drc marker (M6.AUX.3, a bend at the same place) and the lvs short are one fault. The flow's ECO stage repairs slew and hold on the routed top, and its route keeps off the trunk's wide wires by obstructions along their sides, because the router reads an existing wire at its layer's default width. Those obstructions stop short of the trunk's own vias. At the tap of column 3 a 0.93 um piece of ``clk_half_0_clk`` on M6 lies between two of its vias, so it had none, and the router placed a via of the repair net ``net31673`` one track below the trunk's centre line, inside its 160 nm width. Commit d72449d adds strips of the default width on the tracks inside each wide wire. Run top-11 repeated only that stage on run top-10's routed top, which is equal to this build's (its tree-stage, global-route and route reports are byte-equal): 284 obstructions against 128, 0 violations after four iterations, the same 15 further nets rerouted and no clock net, and sign-off's routing, lvs and drc checks pass on it (drc on its 255 windows, runs/excerpts/top11_eco.txt).
 
 The build was stopped by hand during the adaptation status ECO, because its ECO'd top starts from the top with the short. ``signoff run signoff/ssbic_tile.toml --release`` (own --out) passed on it with 28 items, ``make flat-timing`` passed on its top (runs/excerpts/release9_flat_timing.txt), and ``make check-top`` passed: 2.5% SLVT of 27,350 cells, broadcast fanout 23 against 24, and the shift simulation through the four reordered chains (runs/excerpts/release9_check_top.txt). Release build 10 is the same at commit d72449d.
+
+``bash .ci/run`` on a clean clone of 7a489a4 with an empty HOME gave 12 passed, 0 failed, with the four-state reset of the ECO's patched sources as a new step. Its steps took 1,150 s at the lowest priority beside release build 10 (the top's function sign-off 471 s, the ECO's 327 s), so this is not the idle-machine time.

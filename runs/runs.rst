@@ -298,7 +298,7 @@ Each row is one run of the flow. Slack is at the slow corner (SS, 0.63 V, 100 C)
      - 27,350 placed cells, 3,950.8 um2; 225.77 mW; port skew 34.6; flat skew 73.4
    * - top-11
      - d72449d
-     - the top's ECO stage again on top-10's routed top with strips inside the trunk's wide wires, then the adaptation status ECO; sign-off routing and lvs of the top, and the ECO'd top's sign-off without bench, drc and power
+     - the top's ECO stage again on top-10's routed top with strips inside the trunk's wide wires, then the adaptation status ECO; sign-off routing, lvs and drc of the top, and the ECO'd top's sign-off without bench, drc and power
      - +65.3 (ECO'd, flow)
      - 0
      - +4.8 (ECO'd, FF, flow)
