@@ -121,7 +121,7 @@ The plan was reviewed before design work against the requirements, by working co
      - Repair with the 10% slew margin already ran in release 1.1 and left the freeze inverter that drives the ten taken gates at 158.9 ps of slew against 160 ps.
      - medium
      - The ECO script places the freeze inverter as INVx3, and slew is read on extracted parasitics before fill.
-     - Sign-off's electrical check of the ECO'd top in run top-11: no pin over the limit, worst slew at SS 149.7 ps on another net (``_24607_/B``); the freeze net reads 64.1 ps at SS on the flow's extraction. Not yet on a release build.
+     - Sign-off's electrical check of the ECO'd top in run top-11: no pin over the limit, worst slew at SS 149.7 ps on another net (``_24607_/B``); the freeze net reads 64.1 ps at SS on the flow's extraction. Release build 10's ECO'd top sign-off: no pin over, worst 149.7 ps at the same pin.
    * - C5
      - The matching rule compared a root's latest late arrival with sign-off's mean, which lies midway between early and late arrival, so the output registers never took their first 30 ps step and stayed at the mean.
      - medium

@@ -366,3 +366,36 @@ The short, the drc marker (M6.AUX.3, a bend at the same place) and the lvs short
 The build was stopped by hand during the adaptation status ECO, because its ECO'd top starts from the top with the short. ``signoff run signoff/ssbic_tile.toml --release`` (own --out) passed on it with 28 items, ``make flat-timing`` passed on its top (runs/excerpts/release9_flat_timing.txt), and ``make check-top`` passed: 2.5% SLVT of 27,350 cells, broadcast fanout 23 against 24, and the shift simulation through the four reordered chains (runs/excerpts/release9_check_top.txt). Release build 10 is the same at commit d72449d.
 
 ``bash .ci/run`` on a clean clone of 7a489a4 with an empty HOME gave 12 passed, 0 failed, with the four-state reset of the ECO's patched sources as a new step. Its steps took 1,150 s at the lowest priority beside release build 10 (the top's function sign-off 471 s, the ECO's 327 s), so this is not the idle-machine time.
+
+Release build 10
+----------------
+
+Commit d72449d, ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone, started at 00:00 (runs/excerpts/release10_signoff.txt)::
+
+    SIGNOFF PASS ssbic_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ssbic: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS ssbic_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - finished
+   * - tile to GDS and views, top synthesis
+     - 00:16
+   * - tile sign-off
+     - 00:26
+   * - top detailed route
+     - 01:24
+   * - top ECO stage, fill, report
+     - 01:34
+   * - top sign-off
+     - 02:04
+   * - hand-off views of both levels, top LEF byte-equal to release 1.1's
+     - 02:05
+   * - adaptation status ECO, fill
+     - 02:21
+
+The tree-stage, global-route and ECO-stage reports equal run top-10's and top-11's, and the top's figures equal release build 9's but for the ECO stage's route: 27,350 placed cells, 3,950.8 um2, 225.77 mW, setup +65.3 ps at SS, hold +4.6 ps at FF, port skew 34.6 ps, IR drop 1.042%. On the same build, ``signoff run signoff/ssbic_tile.toml --release`` (own --out) passed with 28 items, ``make check-tile`` and ``make check-top`` passed (runs/excerpts/release10_check_top.txt), and ``make flat-timing`` passed with the figures of release build 9 within 0.1 ps (runs/excerpts/release10_flat_timing.txt). ``make hold-buffers`` and ``make power-groups`` gave release build 9's counts and powers.
+
+The ECO'd top's sign-off finished at 02:51: 219 cells added and none moved, resized or removed, 547 nets rerouted against the bound of 800, 27,569 placed cells, 225.85 mW, setup +65.3 ps at SS, hold +4.9 ps at FF, port skew 34.8 ps, and no pin over the slew limit (worst 149.7 ps at SS on ``_24607_/B``, not an ECO net). Its ``--release`` run, ``make flat-timing-eco``, ``make check-top-eco``, ``make check-views`` and ``make check-views-eco`` have not been run on this build yet, and the build's ECO views were still being written when these records were made.
