@@ -398,4 +398,4 @@ Commit d72449d, ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone, starte
 
 The tree-stage, global-route and ECO-stage reports equal run top-10's and top-11's, and the top's figures equal release build 9's but for the ECO stage's route: 27,350 placed cells, 3,950.8 um2, 225.77 mW, setup +65.3 ps at SS, hold +4.6 ps at FF, port skew 34.6 ps, IR drop 1.042%. On the same build, ``signoff run signoff/ssbic_tile.toml --release`` (own --out) passed with 28 items, ``make check-tile`` and ``make check-top`` passed (runs/excerpts/release10_check_top.txt), and ``make flat-timing`` passed with the figures of release build 9 within 0.1 ps (runs/excerpts/release10_flat_timing.txt). ``make hold-buffers`` and ``make power-groups`` gave release build 9's counts and powers.
 
-The ECO'd top's sign-off finished at 02:51: 219 cells added and none moved, resized or removed, 547 nets rerouted against the bound of 800, 27,569 placed cells, 225.85 mW, setup +65.3 ps at SS, hold +4.9 ps at FF, port skew 34.8 ps, and no pin over the slew limit (worst 149.7 ps at SS on ``_24607_/B``, not an ECO net). Its ``--release`` run, ``make flat-timing-eco``, ``make check-top-eco``, ``make check-views`` and ``make check-views-eco`` have not been run on this build yet, and the build's ECO views were still being written when these records were made.
+The ECO'd top's sign-off finished at 02:51: 219 cells added and none moved, resized or removed, 547 nets rerouted against the bound of 800, 27,569 placed cells, 225.85 mW, setup +65.3 ps at SS, hold +4.9 ps at FF, port skew 34.8 ps, and no pin over the slew limit (worst 149.7 ps at SS on ``_24607_/B``, not an ECO net). Its ``--release`` run, ``make flat-timing-eco``, ``make check-top-eco``, ``make check-views`` and ``make check-views-eco`` have not been run on this build yet. The build ended at 02:54 with status 0 and its ECO views built (``signoff: tile exit 0, top exit 0, views exit 0, eco exit 0, eco sign-off exit 0, eco views exit 0``).
