@@ -106,12 +106,12 @@ The plan was reviewed before design work against the requirements, by working co
      - The SRAM clock buffers hang beside a leaf of their column's tree, so about 95 ps of delay on the common trunk would move SRAM 0's read clock from 496.6 ps to about 591 ps in flat timing, and a port register at the sign-off port-skew edge of a 545 ps late mean would read about 592 ps.
      - high
      - The delay at the pin is derived from the latest sink in flat terms (at most 96 ps; three BUFx4, about 81 ps at the tree stage), each SRAM has a root of its own on its half of the fishbone, and one ceiling holds every sink at 575 ps once routed, 545 ps at the tree stage and at global route (plan, Clock).
-     - The flow's clock report at the tree stage of run top-10 (latest top flop 536.6 ps, SRAM clock pins 350.9 to 353.5 ps) and ``make flat-timing`` on release build 9: latest pin 550.2 ps (``out_data[210]_reg``), SRAM clock pins 362.7 to 373.2 ps, skew 73.4 ps.
+     - The flow's clock report at the tree stage of run top-10 (latest top flop 536.6 ps, SRAM clock pins 350.9 to 353.5 ps) and ``make flat-timing`` on release build 9: latest pin 550.2 ps (``out_data[210]_reg``), SRAM clock pins 362.7 to 373.2 ps, skew 73.4 ps. On release build 10 (release 1.2), ``make flat-timing`` and ``make flat-timing-eco``: latest pin 550.1 and 550.3 ps, SRAM clock pins 362.7 to 373.2 ps, skew 73.3 and 73.5 ps.
    * - C2
      - The kit's SRAM view holds write data and address for 50 ps at every corner, so even with matched clocks about two hold buffers a bit would remain.
      - medium
      - The SRAMs are clocked first, at least 70 ps at SS ahead of the registers that write them (plan, Clock).
-     - ``make hold-buffers`` on release build 9's final top: 64 buffers reach SRAM pins against 747 in release build 8, all of them on write-data registers that also drive a tile input; sign-off's hold at FF +4.6 ps (release build 9, top).
+     - ``make hold-buffers`` on release build 9's final top: 64 buffers reach SRAM pins against 747 in release build 8, all of them on write-data registers that also drive a tile input; sign-off's hold at FF +4.6 ps (release build 9, top). Release build 10: 64 in the top and in the ECO'd top (``make hold-buffers``, ``make hold-buffers-eco``), sign-off's hold at FF +4.6 ps (top) and +4.9 ps (ECO'd top).
    * - C3
      - Sign-off's port checks count from a reference register that gets no credit for the shared trunk, so the added delay is charged to them (about 6 ps of input hold at FF and 9 ps of input setup at SS for 95 ps, and the same on ``scan_in`` hold in shift mode).
      - medium

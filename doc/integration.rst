@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Rawhide-SSBIC is handed to chip integration as one hard macro, ``ssbic``, which contains sixteen instances of the hardened tile ``ssbic_tile`` and four ``fakeregfile_64x64`` SRAMs. The chip carries four of these macros, one for each wavelength, each on its own input and output buses and all on the same functional clock. The macro is signed off: release 1.0 (release build 7) gives SIGNOFF PASS for ``ssbic_tile`` and ``ssbic``, and the flat timing, broadcast fanout, Vt mix, scan shift and view checks pass on the same build.
+Rawhide-SSBIC is handed to chip integration as one hard macro, ``ssbic``, which contains sixteen instances of the hardened tile ``ssbic_tile`` and four ``fakeregfile_64x64`` SRAMs. The chip carries four of these macros, one for each wavelength, each on its own input and output buses and all on the same functional clock. The macro is signed off: release 1.0 (release build 7) gives SIGNOFF PASS for ``ssbic_tile`` and ``ssbic``, and the flat timing, broadcast fanout, Vt mix, scan shift and view checks pass on the same build. The macro handed over is release 1.2's ECO'd top (section Release 1.2), which gives SIGNOFF PASS for ``ssbic_tile``, ``ssbic`` and ``ssbic_eco`` from release build 10, with the same checks passing on that build.
 
 Each figure below is in a table whose column or row names the run that produced it. Release build 7 is ``make signoff`` on a clean clone of commit 095e0a2, the commit of release 1.0.
 
@@ -43,7 +43,174 @@ The ECO'd top's timing at the ports and through both levels, from the flat timin
      - 1.042% and 0.944%
      - 1.042% and 0.944%
 
-The figures in the rest of this document are release build 7's unless a table names another run.
+Release 1.2
+-----------
+
+Release 1.2 (commit d72449d) moves the top's clock schedule (block specification, Clock, Schedule) and is handed over as the ECO'd top of release build 10, ``make signoff`` on a fresh clone of that commit, which gives SIGNOFF PASS for ``ssbic_tile``, ``ssbic`` and ``ssbic_eco``. The RTL, the tile, the outline, the pins, the floorplan and the constraints are release 1.1's. The LEF of the top and of the ECO'd top is byte-equal to release 1.1's, and so are the tile's LEF and its three Liberty views, so the outline, pins, layers, blockages, supply mesh and bump plan below hold unchanged. What changes for the chip is the clock latency inside the macro and so the Liberty views of the top: three buffers at the ``clk`` pin delay the whole block, each SRAM is clocked from a root of its own ahead of the registers that write it, and the output registers are clocked late, near the demapper's clock.
+
+Clock latencies, late arrivals from the ``clk`` pin. The flops, SRAM pins and insertion come from ``make flat-timing-eco`` on release build 10 and ``make flat-timing`` on release build 8; the tile clock pins and the SRAM leads from the flow's clock report of the routed top; the port registers from the ECO'd top's sign-off, whose mean lies midway between early and late arrival; the ``clk`` arcs from the ECO'd top's Liberty views (rising edge, the edge that clocks the block). Sign-off counts 545 port registers against release 1.1's 549, because four chain ends of the top's scan now fall on port registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 1.1 (release build 8)
+     - release 1.2 (release build 10)
+   * - SS, block pin to tile clock pin
+     - 280 ps in 1.1, 360 ps in 1.2
+     - 258.0 to 275.2 ps
+     - 327.6 to 345.1 ps
+   * - SS, tile clock pin to tile flops (tile report)
+     - 250 ps in 1.1, 215 ps in 1.2
+     - 170.5 to 191.2 ps
+     - 170.5 to 191.2 ps
+   * - SS, block pin to any flop or SRAM
+     - 590 ps
+     - 411.3 to 496.6 ps
+     - 362.7 to 550.3 ps
+   * - SS, block pin to any flop or SRAM, mean
+     -
+     - 452.3 ps
+     - 520.5 ps
+   * - SS, flops of both levels
+     -
+     - 411.3 to 477.6 ps
+     - 476.8 to 550.3 ps
+   * - SS, skew over the flops of both levels
+     - 100 ps
+     - 66.3 ps
+     - 73.5 ps
+   * - SS, SRAM clock pins
+     -
+     - 482.3 to 496.6 ps
+     - 362.7 to 373.2 ps
+   * - SS, SRAM write clock against its earliest write register
+     - ahead by 70 ps at least in 1.2
+     - 71 to 85 ps behind
+     - 111.0 to 125.5 ps ahead
+   * - SS, port registers, sign-off's mean and largest distance from it
+     - 44.45 ps
+     - 422.7 ps, 35.8 ps
+     - 489.2 ps, 34.8 ps
+   * - FF, block pin to any flop or SRAM
+     - 590 ps
+     - 264.3 to 313.2 ps
+     - 230.7 to 348.2 ps
+   * - FF, block pin to any flop or SRAM, mean
+     -
+     - 292.7 ps
+     - 331.2 ps
+   * - FF, skew over the flops of both levels
+     - 100 ps
+     - 45.1 ps
+     - 50.2 ps
+   * - FF, port registers, sign-off's mean and largest distance from it
+     - 44.45 ps
+     - 269.6 ps, 19.8 ps
+     - 307.6 ps, 19.6 ps
+   * - Liberty ``clk`` arcs, min and max clock tree path, SS
+     -
+     - 376.3 and 467.1 ps
+     - 335.3 and 519.6 ps
+   * - Liberty ``clk`` arcs, min and max clock tree path, TT
+     -
+     - 291.6 and 357.5 ps
+     - 258.1 and 397.9 ps
+   * - Liberty ``clk`` arcs, min and max clock tree path, FF
+     -
+     - 244.3 and 295.5 ps
+     - 214.0 and 328.2 ps
+
+At SS the earliest pin is the read clock of SRAM 3 and the latest is the output register ``out_data[210]_reg``; the earliest flop is ``delayed_sample[98]_reg``. At FF the latest flop is in a tile (``g_tile[3].u_tile/code_q[9]_reg``). The delay at the pin is three BUFx4, 77.8 ps at SS on the routed top in flat timing.
+
+Ports against the outside clock (section Ports against the outside clock), from ``make flat-timing-eco``. The outside clock at FF is scaled from the macro's own mean insertion, so it moved with the schedule; the output hold margin is also given against release 1.1's scaled figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 1.1 (release build 8)
+     - release 1.2 (release build 10)
+   * - SS, outside clock latency
+     -
+     - 590.0 ps
+     - 590.0 ps
+   * - SS, front end to input registers, setup slack
+     - 0 ps
+     - +24.1 ps
+     - +29.0 ps
+   * - SS, front end to input registers, hold slack
+     - 0 ps
+     - +227.9 ps
+     - +169.2 ps
+   * - SS, output registers to demapper, setup slack
+     - 0 ps
+     - +163.3 ps
+     - +134.9 ps
+   * - SS, output registers to demapper, hold slack
+     - 0 ps
+     - +51.0 ps
+     - +50.8 ps
+   * - FF, outside clock latency, scaled
+     -
+     - 381.8 ps
+     - 375.4 ps
+   * - FF, front end to input registers, setup slack
+     - 0 ps
+     - +191.4 ps
+     - +198.4 ps
+   * - FF, front end to input registers, hold slack
+     - 0 ps
+     - +135.3 ps
+     - +91.5 ps
+   * - FF, output registers to demapper, setup slack
+     - 0 ps
+     - +320.9 ps
+     - +277.7 ps
+   * - FF, output registers to demapper, hold slack
+     - 0 ps
+     - +5.6 ps
+     - +8.0 ps
+   * - FF, output registers to demapper at 381.9 ps, hold slack
+     - reported only
+     -
+     - +1.6 ps
+
+A chip whose demapper clock at FF is later than 375.4 ps must rerun the flat timing check with its own figure: at release 1.1's 381.9 ps (the top's scaled figure in release build 8) the margin is +1.6 ps.
+
+The ECO'd top of release 1.2 against release 1.1's, from its sign-off and the flat timing check on the same builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (release build 8)
+     - release 1.2 (release build 10)
+   * - sign-off setup WNS, SS
+     - +22.1 ps
+     - +65.3 ps
+   * - sign-off hold WNS, FF
+     - +3.8 ps
+     - +4.9 ps
+   * - flat setup WNS, SS
+     - +25.5 ps
+     - +39.4 ps
+   * - flat hold WNS, FF
+     - +2.1 ps
+     - +2.3 ps
+   * - placed cells of the top
+     - 29,033
+     - 27,569
+   * - power on the workload
+     - 226.5 mW
+     - 225.9 mW
+   * - static IR drop, VDD and VSS
+     - 1.042% and 0.944%
+     - 1.042% and 0.943%
+
+The figures in the rest of this document are release build 7's unless a table names another run. Those of clock latency, insertion and the ports against the outside clock are superseded for release 1.2 by the tables above.
 
 Outline
 -------

@@ -367,8 +367,8 @@ The build was stopped by hand during the adaptation status ECO, because its ECO'
 
 ``bash .ci/run`` on a clean clone of 7a489a4 with an empty HOME gave 12 passed, 0 failed, with the four-state reset of the ECO's patched sources as a new step. Its steps took 1,150 s at the lowest priority beside release build 10 (the top's function sign-off 471 s, the ECO's 327 s), so this is not the idle-machine time.
 
-Release build 10
-----------------
+Release build 10 (release 1.2)
+------------------------------
 
 Commit d72449d, ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone, started at 00:00 (runs/excerpts/release10_signoff.txt)::
 
@@ -395,7 +395,48 @@ Commit d72449d, ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone, starte
      - 02:05
    * - adaptation status ECO, fill
      - 02:21
+   * - ECO'd top's sign-off
+     - 02:51
+   * - ECO'd top's views, LEF byte-equal to release 1.1's
+     - 02:54
 
 The tree-stage, global-route and ECO-stage reports equal run top-10's and top-11's, and the top's figures equal release build 9's but for the ECO stage's route: 27,350 placed cells, 3,950.8 um2, 225.77 mW, setup +65.3 ps at SS, hold +4.6 ps at FF, port skew 34.6 ps, IR drop 1.042%. On the same build, ``signoff run signoff/ssbic_tile.toml --release`` (own --out) passed with 28 items, ``make check-tile`` and ``make check-top`` passed (runs/excerpts/release10_check_top.txt), and ``make flat-timing`` passed with the figures of release build 9 within 0.1 ps (runs/excerpts/release10_flat_timing.txt). ``make hold-buffers`` and ``make power-groups`` gave release build 9's counts and powers.
 
-The ECO'd top's sign-off finished at 02:51: 219 cells added and none moved, resized or removed, 547 nets rerouted against the bound of 800, 27,569 placed cells, 225.85 mW, setup +65.3 ps at SS, hold +4.9 ps at FF, port skew 34.8 ps, and no pin over the slew limit (worst 149.7 ps at SS on ``_24607_/B``, not an ECO net). Its ``--release`` run, ``make flat-timing-eco``, ``make check-top-eco``, ``make check-views`` and ``make check-views-eco`` have not been run on this build yet. The build ended at 02:54 with status 0 and its ECO views built (``signoff: tile exit 0, top exit 0, views exit 0, eco exit 0, eco sign-off exit 0, eco views exit 0``).
+The ECO'd top's sign-off finished at 02:51: 219 cells added and none moved, resized or removed, 547 nets rerouted against the bound of 800, 27,569 placed cells, 225.85 mW, setup +65.3 ps at SS, hold +4.9 ps at FF, port skew 34.8 ps, and no pin over the slew limit (worst 149.7 ps at SS on ``_24607_/B``, not an ECO net). The build ended at 02:54 with status 0 and its ECO views built (``signoff: tile exit 0, top exit 0, views exit 0, eco exit 0, eco sign-off exit 0, eco views exit 0``). The LEF of the top and of the ECO'd top, and the tile's LEF and three Liberty views, are byte-equal to release build 8's. runs/signoff.csv holds this build's figures of all three configurations, as ``--record`` wrote them.
+
+The checks that follow ``make signoff`` ran on the same build, from 03:19 on the idle machine, three at a time (runs/excerpts/release10_post.txt):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - ``signoff run signoff/ssbic_tile.toml --release`` (own --out)
+     - SIGNOFF PASS ssbic_tile: 28 passed
+   * - ``signoff run signoff/ssbic_eco.toml --release`` (own --out)
+     - SIGNOFF PASS ssbic_eco: 31 passed
+   * - ``make check-tile``
+     - pass: Vt mix 4.2% SLVT, broadcast fanout 21, scan shift of both chains
+   * - ``make check-top``
+     - pass: Vt mix 2.5% SLVT of 27,350 cells, broadcast fanout 23 against 24, scan shift of the four reordered top chains (runs/excerpts/release10_check_top.txt)
+   * - ``make check-top-eco``
+     - pass: Vt mix 2.5% SLVT of 27,569 cells, broadcast fanout 23 against 24, scan shift of the four top chains with ``scan_in[34]`` at 1,202 registers
+   * - ``make flat-timing``
+     - FLAT TIMING PASS: setup +39.4 ps (SS), hold +2.3 ps (FF), insertion 362.7 to 550.1 ps (SS), skew 73.3 ps, SRAM clock pins 362.7 to 373.2 ps; input setup +29.0 ps (SS) and +198.2 ps (FF), output hold +50.8 ps (SS) and +8.1 ps (FF at 375.4 ps), +1.6 ps at 381.9 ps (runs/excerpts/release10_flat_timing.txt)
+   * - ``make flat-timing-eco``
+     - FLAT TIMING PASS: setup +39.4 ps (SS), hold +2.3 ps (FF), insertion 362.7 to 550.3 ps (SS, mean 520.5 ps; 331.2 ps at FF), skew 73.5 ps, SRAM clock pins 362.7 to 373.2 ps; input setup +29.0 ps (SS) and +198.4 ps (FF), output hold +50.8 ps (SS) and +8.0 ps (FF at 375.4 ps), +1.6 ps at 381.9 ps (runs/excerpts/release10_eco_flat_timing.txt)
+   * - ``make check-views``
+     - VIEWS PASS for ``ssbic_tile`` and ``ssbic``: pins, routed timing of each corner within 0.00 ps, the top's Liberty port timing within 3.5 ps of flat timing at SS and FF, and the hand-off SDC of each mode read alone
+   * - ``make check-views-eco``
+     - VIEWS PASS for the ECO'd top: 591 signal pins, routed timing of each corner within 0.00 ps, Liberty port timing within 3.5 ps of flat timing against the limit of 6 ps, each mode's SDC read alone (runs/excerpts/release10_eco_views.txt)
+   * - ``make hold-buffers``, ``make hold-buffers-eco``
+     - 1,856 and 1,865 hold buffers (out 487, SRAM 64, scan 591 and 600, other 714), deepest chain 4
+   * - ``make power-groups``, ``make power-groups-eco``
+     - hold buffers 0.684 mW, clock tree 5.972 mW and 6.008 mW, other top cells 23.273 mW and 23.318 mW, SRAMs 24.863 mW
+
+``bash .ci/run`` on a clean clone of d72449d with an empty HOME, on the otherwise idle machine once these checks had ended, gave 12 passed, 0 failed, in 873 s (runs/excerpts/release10_ci.txt): the top's function sign-off 299 s, the ECO's 308 s, the tile's 32 s, the tile's flow to global placement 87 s, and each other step 32 s or less. The aim was 20 minutes; release 1.1's CI took 36 minutes with a build beside it.
+
+Release 1.2 is this build of commit d72449d.
+
+Not checked: as for release build 8, the DRC deck on the windows that sign-off's draw left out (255 of the top's 1,271 were checked, in the top and in the ECO'd top), and the SRAMs' timing, power and IR drop, which rest on their typical-only view and the stated macro power. Output hold at FF against release 1.1's scaled demapper clock of 381.9 ps is reported (+1.6 ps), not checked.

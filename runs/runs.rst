@@ -305,6 +305,15 @@ Each row is one run of the flow. Slack is at the slow corner (SS, 0.63 V, 100 C)
      - none
      - 0 shorts
      - 27,569 placed cells in the ECO'd top, 1,865 hold buffers
+   * - release-10 (release 1.2)
+     - d72449d
+     - fresh clone; SIGNOFF PASS for ssbic_tile, ssbic and ssbic_eco, --release passes on the tile and the ECO'd top (runs/release.rst)
+     - +65.3 (top and ECO'd top)
+     - 0
+     - +4.6 (top, FF), +4.9 (ECO'd top, FF)
+     - none
+     - 0
+     - 27,350 and 27,569 placed cells, 1,856 and 1,865 hold buffers; 225.77 and 225.85 mW; flat skew 73.3 and 73.5
 
 The placed tile runs time register to register with a quick clock tree built in the report session. The top runs use an ideal clock and the tile's slow-corner view from its placed database, so they are estimates until the top is built on the routed tile's views. Run tile-5 gives the sign-off figures: setup at SS, hold at FF.
 
