@@ -53,7 +53,7 @@ Top ports
    * - ``scan_in``
      - in
      - 36
-     - scan chain inputs: chains 2t and 2t+1 belong to tile t (position t), chains 32 to 35 to the top's own registers
+     - scan chain inputs: chains 2t and 2t+1 belong to tile t (position t), chains 32 to 35 to the top's own registers; ignored while ``scan_en`` is 0
    * - ``scan_out``
      - out
      - 36
@@ -174,7 +174,7 @@ Complex values hold the real part in the upper byte and the imaginary part in th
      - beat offset
      - 9:0
      - 160
-     - subtracted from the beat magnitude before the remix
+     - unsigned, 0 to 1023; subtracted from the beat magnitude before the remix
    * - 0x33
      - adaptation status
      - 9:0
