@@ -337,25 +337,15 @@ signoff-tile: $(TILE_NETLIST) $(TILE_FINAL_ODB) $(TILE_GDS) signoff-supply
 signoff-top: $(TOP_NETLIST) $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TILE_VIEWS) $(TILE_GDS) signoff-supply report-top gds-top
 	$(SIGNOFF) run signoff/ssbic.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# The top's run needs the tile's, and is made whatever the tile's verdict.
-# The hand-off views of both levels follow, then the ECO'd top. Its sign-off
-# and views are made only on a finished ECO build, because a failed edit
-# session would otherwise run again for each of them.
+# every level's sign-off, views and own checks on one build
+# Each step runs whatever an earlier one gave, and any failed step makes the
+# exit status 1. signoff-checks runs the own checks alone.
 signoff:
-	@$(MAKE) --no-print-directory signoff-tile; tile=$$?; \
-	  $(MAKE) --no-print-directory signoff-top; top=$$?; \
-	  $(MAKE) --no-print-directory tile-views top-views; views=$$?; \
-	  $(MAKE) --no-print-directory eco; eco=$$?; \
-	  eco_signoff="not run"; eco_views="not run"; \
-	  if test $$eco -eq 0; then \
-	    $(MAKE) --no-print-directory signoff-eco; eco_signoff=$$?; \
-	    $(MAKE) --no-print-directory eco-views; eco_views=$$?; \
-	  fi; \
-	  echo "signoff: tile exit $$tile, top exit $$top, views exit $$views, eco exit $$eco," \
-	    "eco sign-off exit $$eco_signoff, eco views exit $$eco_views"; \
-	  test $$tile -eq 0 && test $$top -eq 0 && test $$views -eq 0 && test $$eco -eq 0 && \
-	    test "$$eco_signoff" = 0 && test "$$eco_views" = 0
+	@MAKE="$(MAKE)" bash flow/signoff.sh
 
-.PHONY: signoff signoff-tile signoff-top signoff-supply
+signoff-checks:
+	@MAKE="$(MAKE)" bash flow/signoff.sh --checks
+
+.PHONY: signoff signoff-checks signoff-tile signoff-top signoff-supply
 
 include eco/eco.mk

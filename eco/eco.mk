@@ -208,7 +208,7 @@ ECO_FLAT_BUILD := build/checks/flat_timing_eco
 ECO_VIEWS_CHECK_BUILD := build/checks/views_eco
 
 flat-timing-eco:
-	@$(MAKE) --no-print-directory flat-timing FLAT_TOP_RUN=$(ECO_SIGNOFF_RUN) FLAT_BUILD=$(ECO_FLAT_BUILD)
+	@$(MAKE) --no-print-directory flat-timing FLAT_TOP_RUN=$(ECO_SIGNOFF_RUN) FLAT_TOP_DB=$(ECO_FINAL_ODB) FLAT_BUILD=$(ECO_FLAT_BUILD)
 
 check-top-eco: $(ECO_FINAL_ODB) $(ECO_SCAN_CHAINS)
 	$(OPENROAD_CHECK) flow/checks/vt_mix.py --db $(ECO_FINAL_ODB)
@@ -219,7 +219,7 @@ check-top-eco: $(ECO_FINAL_ODB) $(ECO_SCAN_CHAINS)
 check-views-eco: $(TILE_VIEWS) $(ECO_HANDOFF) $(ECO_MODE_SDCS) $(ECO_LIBS)
 	$(VIEWS_CHECK) --design ssbic --views $(ECO_VIEWS_DIR) --build $(ECO_VIEWS_CHECK_BUILD)/top \
 	  --macro-lefs $(SRAM_LEF) $(TILE_LEF) --slow-libs $(TOP_SS_LIBS) --typical-libs $(TOP_TT_LIBS) --fast-libs $(TOP_FF_LIBS) \
-	  --flat-logs $(ECO_FLAT_BUILD)/slow.log $(ECO_FLAT_BUILD)/fast.log
+	  --flat-logs $(ECO_FLAT_BUILD)/slow.log $(ECO_FLAT_BUILD)/fast.log --flat-inputs $(ECO_FLAT_BUILD)/inputs.txt --database $(ECO_FINAL_ODB)
 
 .PHONY: eco eco-source reset-x-eco eco-synth eco-top eco-views signoff-eco flat-timing-eco check-top-eco check-views-eco
 

@@ -1,12 +1,15 @@
 # flat timing through both levels
-# Each run folder is a sign-off run's output. The tile's netlist and SPEF are
-# read once for every instance.
+# Each run folder is a sign-off run's output, and FLAT_TOP_DB the database
+# that the top's run read. The tile's netlist and SPEF are read once for every
+# instance.
 FLAT_TOP_RUN ?= build/signoff/ssbic
+FLAT_TOP_DB ?= $(TOP_FINAL_ODB)
 FLAT_TILE_RUN ?= build/signoff/ssbic_tile
 FLAT_BUILD ?= build/checks/flat_timing
+FLAT_SDC ?= $(TOP_FUNC_SDC)
 
 flat-timing: $(SLOW_LIBS) $(FAST_LIBS)
-	$(PYTHON) flow/checks/flat_timing.py --threads $(THREADS) --build $(FLAT_BUILD) \
+	$(PYTHON) flow/checks/flat_timing.py --threads $(THREADS) --build $(FLAT_BUILD) --sdc $(FLAT_SDC) --database $(FLAT_TOP_DB) \
 	  --top-netlist $(FLAT_TOP_RUN)/layout/final.v \
 	  --top-spef $(FLAT_TOP_RUN)/parasitics/SS.spef $(FLAT_TOP_RUN)/parasitics/FF.spef \
 	  --tile-netlist $(FLAT_TILE_RUN)/layout/final.v \

@@ -65,7 +65,8 @@ tile-views: $(TILE_MODE_SDCS)
 top-views: $(TOP_MODE_SDCS) $(TOP_LIBS)
 
 # own check of the views of both levels
-# The top's port timing is held to the flat timing of the last flat-timing run.
+# The top's port timing is held to flat timing, whose run must have read the
+# database that the views were written from.
 VIEWS_CHECK_BUILD ?= build/checks/views
 VIEWS_CHECK = $(PYTHON) flow/checks/views.py --openroad $(OPENROAD) --threads $(THREADS) --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS)
 
@@ -74,6 +75,6 @@ check-views: $(TILE_VIEWS) $(TILE_HANDOFF) $(TILE_MODE_SDCS) $(TOP_HANDOFF) $(TO
 	  --slow-libs $(SLOW_LIBS) --typical-libs $(TYPICAL_LIBS) --fast-libs $(FAST_LIBS)
 	$(VIEWS_CHECK) --design ssbic --views $(TOP_VIEWS_DIR) --build $(VIEWS_CHECK_BUILD)/top \
 	  --macro-lefs $(SRAM_LEF) $(TILE_LEF) --slow-libs $(TOP_SS_LIBS) --typical-libs $(TOP_TT_LIBS) --fast-libs $(TOP_FF_LIBS) \
-	  --flat-logs $(FLAT_BUILD)/slow.log $(FLAT_BUILD)/fast.log
+	  --flat-logs $(FLAT_BUILD)/slow.log $(FLAT_BUILD)/fast.log --flat-inputs $(FLAT_BUILD)/inputs.txt --database $(TOP_FINAL_ODB)
 
 .PHONY: check-views

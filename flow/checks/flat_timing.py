@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import os
 import pathlib
 import re
@@ -20,6 +21,9 @@ SKEW_LIMIT = 100.0
 # reaches. More than that means a SPEF that was not read where it belongs.
 UNANNOTATED_ALLOWED = 5
 
+# the record of what a run read, for the views check of the same build
+INPUTS_RECORD = "inputs.txt"
+
 FIGURE_LINE = re.compile(r"^FIGURE (\w+) (-?\d+(?:\.\d+)?)(?: (.*))?$")
 
 # name, corner, limit kind, limit, label
@@ -27,6 +31,8 @@ CHECKS = [
     ("unannotated_drivers", "slow", "max", UNANNOTATED_ALLOWED, "drivers without parasitics, loaded nets only"),
     ("unannotated_drivers", "fast", "max", UNANNOTATED_ALLOWED, "drivers without parasitics, loaded nets only"),
     ("setup_wns", "slow", "min", 0.0, "setup WNS, func mode (ps)"),
+    ("hold_wns", "slow", "min", 0.0, "hold WNS, func mode (ps)"),
+    ("setup_wns", "fast", "min", 0.0, "setup WNS, func mode (ps)"),
     ("hold_wns", "fast", "min", 0.0, "hold WNS, func mode (ps)"),
     ("clock_pins", "slow", None, None, "flop and memory clock pins timed"),
     ("insertion_max", "slow", "max", INSERTION_LIMIT, "insertion from clk, latest pin, late arrival (ps)"),
@@ -56,6 +62,25 @@ def fail(message):
     print(f"flat_timing: {message}")
     print("FLAT TIMING FAIL")
     sys.exit(1)
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def write_record(args, build):
+    # one line a file: hash, role and path, the two logs last
+    rows = [("database", args.database), ("top_netlist", args.top_netlist), ("top_spef_slow", args.top_spef[0]),
+            ("top_spef_fast", args.top_spef[1]), ("tile_netlist", args.tile_netlist),
+            ("tile_spef_slow", args.tile_spef[0]), ("tile_spef_fast", args.tile_spef[1]), ("sdc", args.sdc),
+            ("outside_sdc", args.outside_sdc), ("slow_log", build / "slow.log"), ("fast_log", build / "fast.log")]
+    part = build / (INPUTS_RECORD + ".part")
+    part.write_text("".join(f"{sha256(path)} {role} {path}\n" for role, path in rows))
+    part.rename(build / INPUTS_RECORD)
 
 
 def run_corner(corner, args, libs, spefs, build, slow_mean):
@@ -106,11 +131,13 @@ def run_corner(corner, args, libs, spefs, build, slow_mean):
 
 def main():
     parser = argparse.ArgumentParser(
-        usage="python3 flow/checks/flat_timing.py --top-netlist V --top-spef SS.spef FF.spef "
+        usage="python3 flow/checks/flat_timing.py --database ODB --top-netlist V --top-spef SS.spef FF.spef "
               "--tile-netlist V --tile-spef SS.spef FF.spef --slow-libs LIB... --fast-libs LIB... [--build DIR]",
         description="Flat timing of the top with every tile instance in place, one sta session a corner.")
     parser.add_argument("--top-netlist", type=pathlib.Path, required=True)
     parser.add_argument("--top-spef", type=pathlib.Path, nargs=2, required=True, metavar=("SLOW", "FAST"))
+    parser.add_argument("--database", type=pathlib.Path, required=True,
+                        help="the top's routed database that the sign-off run read")
     parser.add_argument("--tile-netlist", type=pathlib.Path, required=True)
     parser.add_argument("--tile-spef", type=pathlib.Path, nargs=2, required=True, metavar=("SLOW", "FAST"))
     parser.add_argument("--slow-libs", type=pathlib.Path, nargs="+", required=True)
@@ -122,17 +149,19 @@ def main():
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build/checks/flat_timing")
     args = parser.parse_args()
 
-    inputs = [args.top_netlist, *args.top_spef, args.tile_netlist, *args.tile_spef, *args.slow_libs, *args.fast_libs,
+    inputs = [args.database, args.top_netlist, *args.top_spef, args.tile_netlist, *args.tile_spef, *args.slow_libs, *args.fast_libs,
               args.sdc, args.outside_sdc, HERE / "flat_timing.tcl"]
     missing = [str(path) for path in inputs if not path.is_file()]
     if missing:
         fail(f"no file {missing[0]}" + (f" and {len(missing) - 1} more" if len(missing) > 1 else ""))
     if shutil.which("sta") is None:
         fail("no sta on the path")
-    for name in ("top_netlist", "top_spef", "tile_netlist", "tile_spef", "slow_libs", "fast_libs", "sdc", "outside_sdc"):
+    for name in ("database", "top_netlist", "top_spef", "tile_netlist", "tile_spef", "slow_libs", "fast_libs", "sdc", "outside_sdc"):
         value = getattr(args, name)
         setattr(args, name, [path.resolve() for path in value] if isinstance(value, list) else value.resolve())
     args.build.mkdir(parents=True, exist_ok=True)
+    args.build = args.build.resolve()
+    (args.build / INPUTS_RECORD).unlink(missing_ok=True)
 
     # The fast corner scales the outside clock by the slow corner's mean
     # insertion, so the corners run one after the other.
@@ -143,6 +172,8 @@ def main():
         fail("the slow corner gave no mean insertion")
     results["fast"] = run_corner("fast", args, args.fast_libs, (args.top_spef[1], args.tile_spef[1]), args.build,
                                  results["slow"]["insertion_mean"][0])
+
+    write_record(args, args.build)
 
     failures = 0
     for name, corner, kind, limit, label in CHECKS:

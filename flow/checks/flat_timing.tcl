@@ -95,12 +95,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [get_clocks clk]
 
-# setup and hold
-if {$corner eq "slow"} {
-  report_worst setup_wns -path_delay max
-} else {
-  report_worst hold_wns -path_delay min
-}
+# setup and hold at both corners
+# The tile views in the top's sign-off carry late clock-to-output arcs only,
+# so hold from a tile output into the top is measured only here.
+report_worst setup_wns -path_delay max
+report_worst hold_wns -path_delay min
 
 # insertion from the clk pin
 set flops {}

@@ -8,6 +8,8 @@ import shutil
 import subprocess
 import sys
 
+from flat_timing import sha256
+
 HERE = pathlib.Path(__file__).resolve().parent
 TIME_LIMIT = 1800
 CORNERS = ("ss", "tt", "ff")
@@ -572,6 +574,24 @@ def sdc_settings(path):
     return (derates["early"]["cell"], derates["late"]["cell"]), float(loads.pop())
 
 
+def check_flat_build():
+    """The flat logs must come from a run on the database that the views were written from."""
+    record = {}
+    for line in ARGS.flat_inputs.read_text(errors="replace").splitlines():
+        match = re.fullmatch(r"([0-9a-f]{64}) (\w+) (\S+)", line)
+        if match is None:
+            raise CheckError(f"unparsed line in {ARGS.flat_inputs}: {line}")
+        record[match.group(2)] = match.group(1)
+    for role, path in (("database", ARGS.database), ("slow_log", ARGS.flat_logs[0]), ("fast_log", ARGS.flat_logs[1])):
+        if role not in record:
+            raise CheckError(f"{ARGS.flat_inputs} names no {role}")
+        if record[role] != sha256(path) and role == "database":
+            raise CheckError(f"the flat timing run of {ARGS.flat_inputs} read another database than {path}")
+        if record[role] != sha256(path):
+            raise CheckError(f"{path} has changed since the flat timing run of {ARGS.flat_inputs}")
+    print(f"flat timing run on {ARGS.database}")
+
+
 def check_flat(design, files, views, early_arrivals, failures):
     derates, load = sdc_settings(files["func"])
     for corner, log in zip(("ss", "ff"), ARGS.flat_logs):
@@ -699,11 +719,17 @@ def main():
     parser.add_argument("--typical-libs", type=pathlib.Path, nargs="+", required=True)
     parser.add_argument("--fast-libs", type=pathlib.Path, nargs="+", required=True)
     parser.add_argument("--flat-logs", type=pathlib.Path, nargs=2, metavar=("SLOW", "FAST"))
+    parser.add_argument("--flat-inputs", type=pathlib.Path,
+                        help="the flat timing run's record of what it read, with --flat-logs")
+    parser.add_argument("--database", type=pathlib.Path,
+                        help="the routed database that the views were written from, with --flat-logs")
     parser.add_argument("--constraints", type=pathlib.Path, default=HERE.parents[1] / "constraints")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", type=int, default=4)
     ARGS = parser.parse_args()
+    if ARGS.flat_logs and (ARGS.flat_inputs is None or ARGS.database is None):
+        fail("--flat-logs needs --flat-inputs and --database")
     ARGS.libraries = {"ss": ARGS.slow_libs, "tt": ARGS.typical_libs, "ff": ARGS.fast_libs}
 
     design = ARGS.design
@@ -715,7 +741,8 @@ def main():
         **{mode: ARGS.views / f"{design}.{mode}.sdc" for mode in MODES},
     }
     inputs = [*files.values(), ARGS.tech_lef, *ARGS.cell_lefs, *ARGS.macro_lefs, *ARGS.slow_libs,
-              *ARGS.typical_libs, *ARGS.fast_libs, *(ARGS.flat_logs or [])]
+              *ARGS.typical_libs, *ARGS.fast_libs, *(ARGS.flat_logs or []),
+              *([ARGS.flat_inputs, ARGS.database] if ARGS.flat_logs else [])]
     missing = [str(path) for path in inputs if not path.is_file()]
     if missing:
         fail(f"no file {missing[0]}" + (f" and {len(missing) - 1} more" if len(missing) > 1 else ""))
@@ -725,6 +752,8 @@ def main():
 
     failures = []
     try:
+        if ARGS.flat_logs:
+            check_flat_build()
         views = check_pins(design, files, failures)
         early_arrivals = check_routed(design, files, views, failures)
         check_typical(design, views, failures)
