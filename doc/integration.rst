@@ -200,6 +200,12 @@ The ECO'd top of release 1.2 against release 1.1's, from its sign-off and the fl
    * - flat hold WNS, FF
      - +2.1 ps
      - +2.3 ps
+   * - flat hold WNS, SS
+     - not measured
+     - +13.0 ps (release build 12)
+   * - flat setup WNS, FF
+     - not measured
+     - +233.5 ps (release build 12)
    * - placed cells of the top
      - 29,033
      - 27,569
@@ -209,6 +215,8 @@ The ECO'd top of release 1.2 against release 1.1's, from its sign-off and the fl
    * - static IR drop, VDD and VSS
      - 1.042% and 0.944%
      - 1.042% and 0.943%
+
+Release build 12 (commit 86b3ab9) rebuilt this layout with the same figures, and its flat timing also measures hold at SS and setup at FF. The paths from tile outputs into the top's registers, whose hold the top's sign-off reads through the late-only clock-to-output arcs of the tile views, hold by +44.0 ps at SS (tile 13's ``cln_out[10]_reg`` to the exchange register ``cancelled_in[618]_reg``) and +17.9 ps at FF, against the tile view's 14.9 ps of late minus early arrival at SS.
 
 The figures in the rest of this document are release build 7's unless a table names another run. Those of clock latency, insertion and the ports against the outside clock are superseded for release 1.2 by the tables above.
 
@@ -638,7 +646,7 @@ The input setup margin is smallest at the write-data registers of SRAM 1 (``g_ra
 Setup and hold
 ~~~~~~~~~~~~~~
 
-Sign-off times each level with 5% OCV and extracted parasitics. The top's sign-off run reads the tile as its Liberty views, and the flat timing check times both levels together.
+Sign-off times each level with 5% OCV and extracted parasitics. The top's sign-off run reads the tile as its Liberty views, and the flat timing check times both levels together, setup and hold at SS and at FF.
 
 .. list-table::
    :header-rows: 1
@@ -960,7 +968,7 @@ The committed constraints take their port budgets from the register whose clock 
 View check
 ~~~~~~~~~~
 
-``make check-views`` checks the views of both levels. It reads the logs of the last ``make flat-timing``, which must be run first on the same build.
+``make check-views`` checks the views of both levels. It reads the logs of ``make flat-timing`` and fails unless that run read the routed database that the views were written from. ``make signoff`` runs both on the build that it makes.
 
 .. list-table::
    :header-rows: 1
@@ -1026,7 +1034,7 @@ These views were written from the routed databases of release build 7 by its ``m
 What the views do not cover
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- A clock-to-output arc is the late arrival only, because ``write_timing_model`` writes no early one. Hold at the outputs read through a model is optimistic by the late minus early figures above. The sign-off run of the top reads the tile models, so its hold at the spine registers that capture tile outputs is optimistic by the tile figure, and flat timing is the reference there. Hold at the demapper must be taken from flat timing (section Ports against the outside clock), not from the top model.
+- A clock-to-output arc is the late arrival only, because ``write_timing_model`` writes no early one. Hold at the outputs read through a model is optimistic by the late minus early figures above. The sign-off run of the top reads the tile models, so its hold at the spine registers that capture tile outputs is optimistic by the tile figure. Flat timing times those paths with the early arrival and holds hold to 0 ps at SS and FF (section Release 1.2). Hold at the demapper must be taken from flat timing (section Ports against the outside clock), not from the top model.
 - The SRAMs have a typical view only. The top model uses it at all corners, and the 10% derate that the constraints put on the SRAMs is left out of the model with the other derates. The clock latency to the SRAM clock pins rests on that view.
 - The models cover the functional mode only. The shift mode is given by its SDC with the netlist and SPEF.
 - OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in the shift mode it leaves the scan inputs of gated registers untimed (the unconstrained endpoints above), with the hand-off SDC as with the committed one. Sign-off times them.

@@ -440,3 +440,139 @@ The checks that follow ``make signoff`` ran on the same build, from 03:19 on the
 Release 1.2 is this build of commit d72449d.
 
 Not checked: as for release build 8, the DRC deck on the windows that sign-off's draw left out (255 of the top's 1,271 were checked, in the top and in the ECO'd top), and the SRAMs' timing, power and IR drop, which rest on their typical-only view and the stated macro power. Output hold at FF against release 1.1's scaled demapper clock of 381.9 ps is reported (+1.6 ps), not checked.
+
+Release builds 11 and 12: the gate with the own checks
+-------------------------------------------------------
+
+Until commit aa78e13, ``make signoff`` ran the sign-off of each level, the views and the ECO, and exited 0 whatever the own checks would have measured: flat timing, the views check, the Vt mix, the broadcast fanout, scan shift, the four-state reset and the tap-update delay were separate targets, and ``check-floorplan-top`` ran nowhere. Flat timing reported setup at SS and hold at FF only, so hold at SS on the paths from tile outputs into the top, which the top's sign-off reads through the late-only clock-to-output arcs of the tile views, was measured with the early arrival by nothing. Commit aa78e13 makes ``make signoff`` (flow/signoff.sh) run every own check on the build that it has just made, list each verdict and exit 1 when any step fails; flat timing reports setup and hold at both corners and holds all four to 0 ps; and the views check fails unless the flat-timing logs it reads come from a run on the database that the views were written from (flat timing records the hash of that database and of its logs in ``inputs.txt``).
+
+Release build 11, ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of aa78e13 from 16:43, gave SIGNOFF FAIL for the tile and the top on the ``lock`` check alone, and on ``levels`` at the top, which follows from the tile's verdict::
+
+    FAIL  lock         2 of 3 items passed, 0 s
+            fail files: 2 of 22 locked files are missing or changed: signoff/ssbic_1250.limits.toml, signoff/ssbic_tile_1250.limits.toml
+    SIGNOFF FAIL ssbic_tile (not signed off): 26 passed; failed: lock; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL ssbic (not signed off): 27 passed; failed: lock, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The locked limits now hold those of the 1.25 GHz speed grade (plan, Speed grade at 1.25 GHz). Commit 86b3ab9 adds both files to signoff/ as locked, and no configuration reads them yet. Build 11's own checks of the tile and the top passed, with flat timing equal to release build 10's in every figure. It was stopped in its ECO stage at 19:23, when build 12 had made a top database byte-equal to build 11's.
+
+Release build 12, ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 86b3ab9, started at 17:12 and ended at 20:36 with status 0 (runs/excerpts/release12_signoff.txt)::
+
+    signoff: verdicts of this build
+      sign-off ssbic_tile                                      pass, 1517 s
+      check-tile: Vt mix, broadcast fanout, scan shift         pass, 92 s
+      sign-off ssbic                                           pass, 5776 s
+      check-floorplan-top: placed top                          pass, 6 s
+      check-top: Vt mix, broadcast fanout, scan shift          pass, 90 s
+      flat-timing: both levels, both corners                   pass, 343 s
+      views of the tile and the top                            pass, 246 s
+      check-views: tile and top against flat timing            pass, 409 s
+      ECO build                                                pass, 1059 s
+      sign-off ssbic_eco                                       pass, 1559 s
+      views of the ECO'd top                                   pass, 159 s
+      check-top-eco: Vt mix, broadcast fanout, scan shift      pass, 114 s
+      flat-timing-eco: both levels, both corners               pass, 368 s
+      check-views-eco: ECO'd top against flat timing           pass, 236 s
+      reset-x: four-state reset                                pass, 31 s
+      reset-x-eco: four-state reset, ECO'd RTL                 pass, 36 s
+      tap-delay: tap update delay                              pass, 32 s
+    signoff: every step passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - finished
+   * - tile to GDS, top synthesis
+     - 17:26
+   * - tile sign-off
+     - 17:37
+   * - top placement
+     - 17:55
+   * - top detailed route
+     - 18:39
+   * - top ECO stage, fill, GDS
+     - 18:50
+   * - top sign-off
+     - 19:15
+   * - flat timing of the top
+     - 19:22
+   * - hand-off views of both levels
+     - 19:26
+   * - views check of both levels
+     - 19:33
+   * - adaptation status ECO, fill, GDS
+     - 19:51
+   * - ECO'd top's sign-off
+     - 20:17
+   * - ECO'd top's views
+     - 20:19
+   * - flat timing of the ECO'd top
+     - 20:28
+   * - ECO'd top's views check, four-state reset of both sources, tap-update delay
+     - 20:36
+
+``--record`` left runs/signoff.csv unchanged: every figure that sign-off records for the tile, the top and the ECO'd top equals release build 10's. Flat timing of the top and of the ECO'd top equals release build 10's in every figure that build measured (runs/excerpts/release12_flat_timing.txt, release12_eco_flat_timing.txt), and gives the two new ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - top
+     - ECO'd top
+     - top's sign-off with the tile views
+   * - hold WNS, SS
+     - 0 ps
+     - +13.0 ps (``delayed_sample[127]_reg/D``)
+     - +13.0 ps
+     - +13.0 ps, the same path from SRAM 3
+   * - setup WNS, FF
+     - 0 ps
+     - +233.7 ps (``out_data[254]``)
+     - +233.5 ps
+     - +228.8 ps (ECO'd top +228.6 ps) at ``out_data[254]``
+
+The worst hold at SS is a path from an SRAM, which the top's sign-off times the same way. A one-off sta session with flat timing's set-up on the same netlists and SPEF, timing only the paths through the tiles' 1,968 output pins, found hold at +44.0 ps at SS (tile 13's ``cln_out[10]_reg`` to the exchange register ``cancelled_in[618]_reg``) and +17.9 ps at FF, against the 14.9 ps by which the tile view's late-only arc is later than the early arrival at SS (runs/excerpts/release12_boundary.txt). No repair was needed, so the layout is release 1.2's.
+
+Each check that the gate now holds was run once on a bad input and failed (runs/excerpts/checks_fail_once.txt):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - check
+     - bad input
+     - result
+   * - flat timing, hold at SS and setup at FF
+     - the functional SDC with 300 ps of hold and 800 ps of setup uncertainty, through ``make signoff-checks``
+     - FLAT TIMING FAIL for the top and the ECO'd top: hold WNS -279.0 ps at SS and setup WNS -539.3 ps (-539.5 ps) at FF, with setup at SS, hold at FF and the four input-port figures
+   * - ``make signoff-checks``
+     - as above
+     - exit 1 from flow/signoff.sh (make's status 2) with ``flat-timing`` and ``flat-timing-eco`` listed FAIL and the other nine steps pass. The views checks passed on those logs, because they compare the port paths taken back to nominal delays, where the uncertainty does not enter
+   * - views check, flat logs of the same build
+     - the ECO'd top's flat-timing logs given to the top's views check
+     - VIEWS FAIL: the flat timing run read another database than ``build/top/final.odb``
+   * - ``check-floorplan-top``
+     - the placed top with tile 0 mirrored
+     - FAIL on tile orientation (tile 0 is MX, not R0) and four checks that follow from it, exit 1
+   * - Vt mix
+     - the routed tile with every LVT and RVT cell swapped to SLVT
+     - VT MIX FAIL, 100.0% against 35%
+   * - broadcast fanout
+     - the routed tile with 30 gate inputs moved onto the output of ``cfg_valid_q_reg``
+     - BROADCAST FANOUT FAIL, 34 loads against 24
+   * - scan shift
+     - the routed tile with one register of chain 0 bypassed at its scan input
+     - SCAN SHIFT FAIL, 137 of 256 bits wrong on chain 0
+   * - four-state reset
+     - the sources with the reset of ``out_valid`` removed
+     - RESET X FAIL, an unknown output after reset
+   * - tap-update delay
+     - the bench's expected update delay set to 9 cycles (``+expected_update=9``) against the design's 8
+     - TAP DELAY FAIL, 16 misses
+
+Found by a probe: the scan shift check passes with two registers swapped in the chain description, because it shifts each chain from its scan input to its scan output through the netlist and checks only the length and polarity that the description gives, not its order of registers.
+
+The top's sign-off step (5,776 s) includes the top's build from synthesis, and the ECO'd top's (1,559 s) is its sign-off run alone, since the ECO build is a step of its own. ``bash .ci/run`` on a clean clone of 86b3ab9 with an empty HOME, once these runs had ended, gave 12 passed, 0 failed, in 915 s (runs/excerpts/release12_ci.txt). Its lock check passes only since that commit.
+
+Not checked: as for release build 10, DRC outside the windows that sign-off draws, and the SRAMs' timing, power and IR drop, which rest on their typical-only view. Output hold at FF against release 1.1's scaled demapper clock of 381.9 ps is reported (+1.6 ps), not checked.

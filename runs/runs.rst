@@ -314,6 +314,24 @@ Each row is one run of the flow. Slack is at the slow corner (SS, 0.63 V, 100 C)
      - none
      - 0
      - 27,350 and 27,569 placed cells, 1,856 and 1,865 hold buffers; 225.77 and 225.85 mW; flat skew 73.3 and 73.5
+   * - release-11
+     - aa78e13
+     - fresh clone, ``make signoff`` with the own checks; SIGNOFF FAIL for ssbic_tile and ssbic on the lock check alone (the speed grade's locked limits missing), own checks of both levels pass; stopped in the ECO stage
+     - +65.3 (top)
+     - 0
+     - +4.6 (top, FF); flat +13.0 (SS), +2.3 (FF)
+     - none
+     - 0
+     - release-10's figures
+   * - release-12
+     - 86b3ab9
+     - fresh clone, ``make signoff`` with the own checks; SIGNOFF PASS for ssbic_tile, ssbic and ssbic_eco and every own check passes (runs/release.rst)
+     - +65.3 (top and ECO'd top)
+     - 0
+     - +4.6 (top, FF), +4.9 (ECO'd top, FF); flat +13.0 (SS), +2.3 (FF)
+     - none
+     - 0
+     - release-10's figures; flat setup at FF +233.7
 
 The placed tile runs time register to register with a quick clock tree built in the report session. The top runs use an ideal clock and the tile's slow-corner view from its placed database, so they are estimates until the top is built on the routed tile's views. Run tile-5 gives the sign-off figures: setup at SS, hold at FF.
 
