@@ -573,6 +573,6 @@ Each check that the gate now holds was run once on a bad input and failed (runs/
 
 Found by a probe: the scan shift check passes with two registers swapped in the chain description, because it shifts each chain from its scan input to its scan output through the netlist and checks only the length and polarity that the description gives, not its order of registers.
 
-The top's sign-off step (5,776 s) includes the top's build from synthesis, and the ECO'd top's (1,559 s) is its sign-off run alone, since the ECO build is a step of its own. ``bash .ci/run`` on a clean clone of 86b3ab9 with an empty HOME, once these runs had ended, gave 12 passed, 0 failed, in 915 s (runs/excerpts/release12_ci.txt). Its lock check passes only since that commit.
+The top's sign-off step (5,776 s) includes the top's build from synthesis, and the ECO'd top's (1,559 s) is its sign-off run alone, since the ECO build is a step of its own. ``bash .ci/run`` on a clean clone of 86b3ab9 with an empty HOME, once these runs had ended, gave 12 passed, 0 failed, in 915 s (runs/excerpts/release12_ci.txt). Its lock check passes only since that commit. ``signoff run --release`` was not run on this build.
 
 Not checked: as for release build 10, DRC outside the windows that sign-off draws, and the SRAMs' timing, power and IR drop, which rest on their typical-only view. Output hold at FF against release 1.1's scaled demapper clock of 381.9 ps is reported (+1.6 ps), not checked.
