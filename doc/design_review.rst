@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements, by working concrete cases through it. A second review of the plan added S1 and S2. The adaptation status change after release 1.0 was reviewed against the released design, which gave E1 to E5, the clock schedule of release 1.2 was reviewed against release 1.1, which gave C1 to C5, and the plan of the 1.25 GHz speed grade was reviewed against release build 10, which gave G1 to G4. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Where the covering test or run does not exist yet, the row says so, and the README lists it as open.
+The plan was reviewed before design work against the requirements, by working concrete cases through it. A second review of the plan added S1 and S2. The adaptation status change after release 1.0 was reviewed against the released design, which gave E1 to E5, the clock schedule of release 1.2 was reviewed against release 1.1, which gave C1 to C5, and the locked limits of the 1.25 GHz speed grade, added to the project after release 1.2, gave G4. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Where the covering test or run does not exist yet, the row says so, and the README lists it as open.
 
 .. list-table::
    :header-rows: 1
@@ -127,21 +127,6 @@ The plan was reviewed before design work against the requirements, by working co
      - medium
      - The rule compares late arrivals with the mean late arrival of the top's registers, under the port limit, the 545 ps stage ceiling and the skew ceiling (plan, Clock).
      - The flow's matching log at the tree stage of release build 9: every output group takes one step in the first round and ends 14.8 to 29.9 ps after its column's match (release build 8: at most 4.3 ps after the match), at 521.9 to 534.8 ps against a ceiling of 542.9 ps.
-   * - G1
-     - A register at the west pins for the input crossing makes a 28-cycle grade, and every bench case expects each accepted word 27 cycles later, so the grade would be no drop-in replacement.
-     - high
-     - No register stage on any data path. The stage-1 input registers are placed at the west pins, and stage 2 carries the crossing in its own cycle (plan, Speed grade at 1.25 GHz).
-     - Not covered yet: the grade is not started. It is to be covered by the grade's sign-off bench (latency 27, every case bit-exact), flat input setup against the front end at SS and sign-off setup on the SRAM write pins.
-   * - G2
-     - Port registers are held within 5% of the period of their mean, 40.0 ps at 800 ps, and the flow's 32 ps at the tree stage with up to 10.2 ps added by routing reaches 42.2 ps.
-     - high
-     - The grade holds its port roots at most 28 ps from the mean at the tree stage (plan, Speed grade at 1.25 GHz).
-     - Not covered yet: the grade is not started. It is to be covered by the port skew at the grade's tree stage against 40.0 ps and sign-off's clocks check of the grade's top.
-   * - G3
-     - A grade built from the unpatched sources signs off a top without register 0x33, and one that reused the ECO's configuration would be signed off at 889 ps.
-     - high
-     - The grade's top is synthesized from the ECO's patched copy of the sources, with that copy's bench and the case ``status`` (plan, Speed grade at 1.25 GHz).
-     - Not covered yet: the grade is not started. It is to be covered by the grade's sign-off bench with the case ``status`` and equivalence of its netlist to the patched sources.
    * - G4
      - Without the grade's locked limits in signoff/, the lock check fails on every configuration, the 1.125 GHz ones included.
      - medium

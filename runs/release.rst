@@ -453,7 +453,7 @@ Release build 11, ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of aa
     SIGNOFF FAIL ssbic_tile (not signed off): 26 passed; failed: lock; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF FAIL ssbic (not signed off): 27 passed; failed: lock, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
-The locked limits now hold those of the 1.25 GHz speed grade (plan, Speed grade at 1.25 GHz). Commit 86b3ab9 adds both files to signoff/ as locked, and no configuration reads them yet. Build 11's own checks of the tile and the top passed, with flat timing equal to release build 10's in every figure. It was stopped in its ECO stage at 19:23, when build 12 had made a top database byte-equal to build 11's.
+The locked limits now hold those of the 1.25 GHz speed grade. Commit 86b3ab9 adds both files to signoff/ as locked, and no configuration reads them yet. Build 11's own checks of the tile and the top passed, with flat timing equal to release build 10's in every figure. It was stopped in its ECO stage at 19:23, when build 12 had made a top database byte-equal to build 11's.
 
 Release build 12, ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 86b3ab9, started at 17:12 and ended at 20:36 with status 0 (runs/excerpts/release12_signoff.txt)::
 
