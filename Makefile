@@ -22,7 +22,7 @@ export TIE_HIGH TIE_LOW PORT_BUFFER SYNTH_DONT_USE PLACE_DONT_USE
 export SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER
 export FLOW_DIR := $(CURDIR)/flow
 
-.PHONY: check-tile reset-x tap-delay all synth-tile place-tile cts-tile global-route-tile route-tile report-tile gds-tile synth-top cells ci-flow check-stage check-floorplan clean-tile clean-top FORCE
+.PHONY: check-tile reset-x tap-delay all synth-tile place-tile cts-tile global-route-tile route-tile report-tile gds-tile synth-top cells ci-flow scan-shift-placed check-stage check-floorplan clean-tile clean-top FORCE
 all: gds-tile report-tile tile-views gds-top report-top top-views eco eco-views
 
 # kit liberty, unpacked
@@ -267,6 +267,10 @@ check-stage: $(TILE_GLOBAL_ODB) $(SLOW_LIBS)
 	  $(RUN_OPENROAD) -log $(TILE_DIR)/logs/check_stage.log flow/check_stage.tcl > /dev/null
 
 ci-flow: check-stage check-floorplan
+
+# scan shift through the stitched chains of the placed tile, for CI
+scan-shift-placed: $(TILE_GLOBAL_ODB)
+	$(PYTHON) tests/scan_shift/run.py --db $(TILE_GLOBAL_ODB) --chains $(TILE_SCAN_CHAINS) --build build/checks/scan_shift_placed
 
 check-floorplan: $(TILE_GLOBAL_ODB)
 	$(RUN_PYTHON) flow/check_floorplan.py --level tile --db $(TILE_GLOBAL_ODB) --limits signoff/ssbic_tile.limits.toml \

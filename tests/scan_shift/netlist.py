@@ -90,3 +90,16 @@ with open(env["LINKS"], "w") as links:
             else:
                 ports = sink_ports(iterm.getNet()) or ["-"]
             links.write(f"{inst.getName()} {inst.getMaster().getName()} {pin} {' '.join(ports)}\n")
+
+# The chain registers named in REGISTERS, each with its master and its one
+# output signal pin, which the bench samples to check the chain order.
+if env.get("REGISTERS"):
+    with open(env["REGISTERS"]) as listing, open(env["REGISTER_PINS"], "w") as pins:
+        for name in listing.read().split():
+            inst = block.findInst(name)
+            if inst is None:
+                pins.write(f"{name} - -\n")
+                continue
+            outputs = [iterm.getMTerm().getName() for iterm in inst.getITerms()
+                       if iterm.isOutputSignal() and iterm.getMTerm().getSigType() not in ("POWER", "GROUND")]
+            pins.write(f"{name} {inst.getMaster().getName()} {outputs[0] if len(outputs) == 1 else '-'}\n")

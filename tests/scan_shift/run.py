@@ -11,6 +11,11 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 EXTRA_CYCLES = 256
+# Each chain register is sampled in this many consecutive cycles once every
+# chain is full. The change of its value from one cycle to the next does not
+# depend on the inversions ahead of it, and must be that of the pattern
+# entering as many cycles earlier as the register's place in the chain.
+ORDER_SAMPLES = 64
 KIT_CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL)$")
 PORT_LINE = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_]\w*);\s*$")
 CHAIN_PORT = re.compile(r"^(scan_in|scan_out)\[(\d+)\]$")
@@ -31,18 +36,37 @@ def run(command, log_path, timeout, environment=None):
     return result.returncode
 
 
-def write_netlist(database, build, name, stubs=()):
+def write_netlist(database, build, name, stubs=(), registers=()):
     netlist = build / f"{name}.v"
     masters = build / f"{name}_masters.txt"
     links = build / f"{name}_links.txt"
     stub_file = build / f"{name}_stubs.v"
+    register_file = build / f"{name}_registers.txt"
+    register_pins = build / f"{name}_register_pins.txt"
     log_path = build / f"{name}_netlist.log"
+    register_file.write_text("".join(f"{register}\n" for register in registers))
+    register_pins.unlink(missing_ok=True)
     environment = dict(os.environ, DB=str(database), NETLIST=str(netlist), MASTERS=str(masters), LINKS=str(links),
-                       STUBS=" ".join(stubs), STUB_FILE=str(stub_file))
+                       STUBS=" ".join(stubs), STUB_FILE=str(stub_file), REGISTERS=str(register_file),
+                       REGISTER_PINS=str(register_pins))
     code = run(["openroad", "-no_splash", "-python", "-exit", "-threads", "2",
                 str(ROOT / "tests/scan_shift/netlist.py")], log_path, 600, environment)
-    if code != 0 or not all(path.is_file() for path in (netlist, masters, links, stub_file)):
+    if code != 0 or not all(path.is_file() for path in (netlist, masters, links, stub_file, register_pins)):
         fail(f"openroad could not write the netlist of {database}, see {log_path}")
+
+    # each chain register with the one output pin that the bench samples
+    pins = {}
+    for line in register_pins.read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 3:
+            fail(f"unparsed line in {register_pins}: {line}")
+        if fields[1] == "-":
+            fail(f"the chain register {fields[0]} is not in {database}")
+        if fields[2] == "-":
+            fail(f"the chain register {fields[0]} ({fields[1]}) has no single output pin")
+        pins[fields[0]] = fields[2]
+    if sorted(pins) != sorted(set(registers)):
+        fail(f"{register_pins} lists {len(pins)} of {len(set(registers))} chain registers")
 
     cells = {}
     for line in masters.read_text().splitlines():
@@ -58,7 +82,17 @@ def write_netlist(database, build, name, stubs=()):
         if len(fields) < 4 or CHAIN_PORT.match(fields[2]) is None:
             fail(f"unparsed line in {links}: {line}")
         ports[(fields[0], fields[2])] = (fields[1], fields[3] if len(fields) == 4 and fields[3] != "-" else None)
-    return netlist, cells, ports, stub_file
+    return netlist, cells, ports, stub_file, pins
+
+
+def verilog_name(name):
+    # the escaped identifier that write_verilog gives an instance
+    return "\\" + name.replace("\\", "") + " "
+
+
+def register_refs(registers, pins, instance=None):
+    scope = f"dut.{verilog_name(instance)}." if instance is not None else "dut."
+    return [f"{scope}{verilog_name(register)}.{pins[register]}" for register in registers]
 
 
 def module_name(netlist):
@@ -155,20 +189,31 @@ def read_chains(path):
             fail(f"unparsed chain ports in {path}: {entry['scan_in']} {entry['scan_out']}")
         if length < 1 or not isinstance(inverting, bool):
             fail(f"bad length or inversion in {path}: {entry}")
-        if "registers" in entry and len(entry["registers"]) != length:
-            fail(f"{entry['scan_in']}: {len(entry['registers'])} registers listed for a length of {length}")
+        registers = entry.get("registers")
+        if not isinstance(registers, list) or not all(isinstance(name, str) and name for name in registers):
+            fail(f"{entry['scan_in']}: {path} lists no chain registers, so their order cannot be checked")
+        if len(registers) != length:
+            fail(f"{entry['scan_in']}: {len(registers)} registers listed for a length of {length}")
         if int(start.group(2)) in parsed:
             fail(f"{path} gives {entry['scan_in']} twice")
-        parsed[int(start.group(2))] = (int(end.group(2)), length, inverting, "")
+        parsed[int(start.group(2))] = (int(end.group(2)), length, inverting, "", registers)
+    listed = [name for chain in parsed.values() for name in chain[4]]
+    if len(set(listed)) != len(listed):
+        fail(f"{path} lists a register in more than one place")
     return parsed
 
 
-def macro_chains(chains, links, macros, stubs):
+def chain_registers(chains):
+    return [name for chain in chains.values() for name in chain[4]]
+
+
+def macro_chains(chains, pins, links, macros, stubs):
     # A scan input that the top's own chains leave out may enter a macro and
     # leave it on a scan output, through buffers only. That chain is the
     # macro's own, as its description gives it, or is left out when the
-    # macro is a stub.
-    composed = dict(chains)
+    # macro is a stub. Each chain ends with the bench's references to its
+    # registers, in chain order.
+    composed = {index: (*chain[:4], register_refs(chain[4], pins)) for index, chain in chains.items()}
     stubbed = {}
     for (inst, pin), (master, port) in sorted(links.items()):
         start = CHAIN_PORT.match(port or "")
@@ -181,19 +226,20 @@ def macro_chains(chains, links, macros, stubs):
             stubbed[index] = master
             continue
         inner = int(CHAIN_PORT.match(pin).group(2))
-        if master not in macros or inner not in macros[master]:
+        if master not in macros or inner not in macros[master][0]:
             fail(f"scan_in[{index}] enters {inst} on {pin}, which no macro chain description gives")
-        inner_end, length, inverting, _ = macros[master][inner]
+        inner_end, length, inverting, _, registers = macros[master][0][inner]
         _, sink = links.get((inst, f"scan_out[{inner_end}]"), (master, None))
         end = CHAIN_PORT.match(sink or "")
         if end is None or end.group(1) != "scan_out":
             fail(f"scan_out[{inner_end}] of {inst} reaches no single scan_out port")
         name = inst.replace("\\", "")
-        composed[index] = (int(end.group(2)), length, inverting, f" through {name}")
+        composed[index] = (int(end.group(2)), length, inverting, f" through {name}",
+                           register_refs(registers, macros[master][1], inst))
     return composed, stubbed
 
 
-def write_bench(path, top, ports, cycles, pattern_file):
+def write_bench(path, top, ports, cycles, pattern_file, chains, first_sample):
     width = max(ports["scan_in"][1], 1)
     lines = ["`timescale 1ns/1ps", "", "module scan_shift_tb;", ""]
     for name, (direction, bits) in ports.items():
@@ -219,6 +265,9 @@ def write_bench(path, top, ports, cycles, pattern_file):
         f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",
         "      scan_in = pattern[cycle];",
         "      #4 $display(\"SHIFT %0d %b\", cycle, scan_out);",
+        f"      if (cycle >= {first_sample} && cycle <= {first_sample + ORDER_SAMPLES}) begin",
+        *(f"        $display(\"ORDER {chain[0]} %0d %b\", cycle, {{{', '.join(chain[5])}}});" for chain in chains),
+        "      end",
         "      #1 clk = 1'b1;",
         "      #5 clk = 1'b0;",
         "    end",
@@ -238,7 +287,8 @@ def main():
               "[--build DIR]",
         description="Shift a random pattern through every scan chain of a placed or routed database, simulated "
                     "with the kit's cell models, and check that each scan_out returns it after exactly the "
-                    "chain length with the recorded inversion.")
+                    "chain length with the recorded inversion, and that each register of the chain description "
+                    "holds the pattern at its place in the chain.")
     parser.add_argument("--db", required=True, help="placed or routed database")
     parser.add_argument("--chains", required=True, help="chain description written by the stitch step")
     parser.add_argument("--macro", nargs=2, action="append", default=[], metavar=("DB", "JSON"),
@@ -263,23 +313,27 @@ def main():
     build = ROOT / (args.build or f"build/checks/scan_shift/{database.parent.name}_{database.stem}")
     build.mkdir(parents=True, exist_ok=True)
 
-    # netlists and cell models
-    netlist, cells, links, stub_file = write_netlist(database, build, "netlist", args.stub)
+    # chain descriptions, netlists and cell models
+    top_chains = read_chains(chains_path)
+    netlist, cells, links, stub_file, pins = write_netlist(database, build, "netlist", args.stub,
+                                                           chain_registers(top_chains))
     top = module_name(netlist)
     ports = read_ports(netlist, top)
     netlists = [netlist, stub_file]
     macro_masters = {}
     for index, (macro_database, macro_chains_path) in enumerate(args.macro):
-        macro_netlist, macro_cells, _, _ = write_netlist(ROOT / macro_database, build, f"macro_{index}")
+        inner_chains = read_chains(ROOT / macro_chains_path)
+        macro_netlist, macro_cells, _, _, macro_pins = write_netlist(ROOT / macro_database, build, f"macro_{index}",
+                                                                     registers=chain_registers(inner_chains))
         cells.update(macro_cells)
         netlists.append(macro_netlist)
-        macro_masters[module_name(macro_netlist)] = read_chains(ROOT / macro_chains_path)
+        macro_masters[module_name(macro_netlist)] = (inner_chains, macro_pins)
     models = cell_models(cells, build)
 
     overlap = set(args.stub) & set(macro_masters)
     if overlap:
         fail(f"{sorted(overlap)[0]} is given both as a stub and as a macro netlist")
-    chains, stubbed = macro_chains(read_chains(chains_path), links, macro_masters, set(args.stub))
+    chains, stubbed = macro_chains(top_chains, pins, links, macro_masters, set(args.stub))
     width = max(ports["scan_in"][1], 1)
     if sorted([*chains, *stubbed]) != list(range(width)):
         fail(f"chains are given for scan_in bits {sorted(chains)} and stubs take {sorted(stubbed)}, "
@@ -296,7 +350,8 @@ def main():
     pattern_file = build / "pattern.mem"
     pattern_file.write_text("".join("".join(str(bit) for bit in reversed(row)) + "\n" for row in pattern))
     bench = build / "scan_shift_tb.v"
-    write_bench(bench, top, ports, cycles, pattern_file)
+    first_sample = longest
+    write_bench(bench, top, ports, cycles, pattern_file, chains, first_sample)
 
     image = build / "scan_shift.vvp"
     compile_log = build / "compile.log"
@@ -312,19 +367,28 @@ def main():
 
     # scan_out against scan_in, chain by chain
     observed = {}
+    samples = {}
     done = False
     for line in run_log.read_text().splitlines():
         fields = line.split()
         if fields[:1] == ["SHIFT"] and len(fields) == 3 and fields[1].isdigit():
             observed[int(fields[1])] = fields[2][::-1]
+        elif fields[:1] == ["ORDER"] and len(fields) == 4 and fields[1].isdigit() and fields[2].isdigit():
+            samples[(int(fields[1]), int(fields[2]))] = fields[3]
         elif line.strip() == "SHIFT DONE":
             done = True
     if not done or len(observed) != cycles:
         fail(f"the simulation gave {len(observed)} of {cycles} cycles, see {run_log}")
+    sampled = range(first_sample, first_sample + ORDER_SAMPLES + 1)
+    for start, _, length, _, _, _ in chains:
+        for cycle in sampled:
+            if len(samples.get((start, cycle), "")) != length:
+                fail(f"the simulation gave no sample of the {length} registers of scan_in[{start}] in cycle "
+                     f"{cycle}, see {run_log}")
 
     out_width = max(ports["scan_out"][1], 1)
     failures = 0
-    for start, end, length, inverting, note in chains:
+    for start, end, length, inverting, note, refs in chains:
         if end >= out_width:
             fail(f"scan_out[{end}] is not a port of {top}")
         wrong = [cycle for cycle in range(length, cycles)
@@ -338,12 +402,31 @@ def main():
             print(f"scan_in[{start}] to scan_out[{end}]{note}: {length} registers, {state}: "
                   f"{cycles - length} bits returned")
 
+        # In cycle c the register at place k holds the bit that entered in
+        # cycle c - 1 - k, inverted or not by the cells ahead of it.
+        misplaced = []
+        for place, ref in enumerate(refs):
+            for cycle in sampled[:-1]:
+                now, later = samples[(start, cycle)][place], samples[(start, cycle + 1)][place]
+                expected = pattern[cycle - 1 - place][start] ^ pattern[cycle - place][start]
+                if now not in "01" or later not in "01" or int(now) ^ int(later) != expected:
+                    misplaced.append(ref)
+                    break
+        if misplaced:
+            failures += 1
+            print(f"scan_in[{start}]{note}: {len(misplaced)} of {length} registers do not hold the pattern at "
+                  f"their place in the chain description, first {misplaced[0]}")
+        else:
+            print(f"scan_in[{start}]{note}: each of {length} registers holds the pattern at its place in the "
+                  f"chain description, {ORDER_SAMPLES} cycles")
+
     for master in sorted(set(stubbed.values())):
         bits = sorted(index for index, name in stubbed.items() if name == master)
         print(f"{len(bits)} scan inputs enter {master} stubs and are left to its own run")
 
     if failures:
-        fail(f"{failures} of {len(chains)} chains do not return the pattern")
+        fail(f"{failures} checks of {len(chains)} chains fail: a chain does not return the pattern, or its "
+             f"registers are not in the described order")
     print(f"SCAN SHIFT PASS: {len(chains)} chains of {top}")
 
 
