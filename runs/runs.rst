@@ -332,6 +332,15 @@ Each row is one run of the flow. Slack is at the slow corner (SS, 0.63 V, 100 C)
      - none
      - 0
      - release-10's figures; flat setup at FF +233.7
+   * - release-13
+     - 890c145
+     - fresh clone, ``make signoff`` with the own checks, the scan shift check now holding the chain order; SIGNOFF PASS for ssbic_tile, ssbic and ssbic_eco, every own check passes, and ``--release`` passes for the tile (28) and the ECO'd top (31) (runs/release.rst)
+     - +65.3 (top and ECO'd top)
+     - 0
+     - +4.6 (top, FF), +4.9 (ECO'd top, FF); flat +13.0 (SS), +2.3 (FF)
+     - none
+     - 0
+     - release-12's figures
 
 The placed tile runs time register to register with a quick clock tree built in the report session. The top runs use an ideal clock and the tile's slow-corner view from its placed database, so they are estimates until the top is built on the routed tile's views. Run tile-5 gives the sign-off figures: setup at SS, hold at FF.
 
